@@ -1,0 +1,104 @@
+# Himachal-FC implementation flow. Build output goes to build/<level>/, and
+# a stage runs again when the contents of its inputs change.
+
+BUILD := build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_DIR ?= /opt/signoff
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+BANK := $(BUILD)/hfc_bank
+TOP := $(BUILD)/himachal_fc
+
+# cell libraries: LVT and RVT, the SRAM last
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+VTS := LVT RVT
+lib_files = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(LIB_DIR)/fakeram_256x128.lib
+LIB_FILES_SS := $(call lib_files,SS)
+LIB_FILES_TT := $(call lib_files,TT)
+LIB_FILES_FF := $(call lib_files,FF)
+
+# sources, as the design files list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+BANK_RTL ?= $(or $(call design_files,designs/hfc_bank.json),\
+  rtl/hfc_pkg.sv $(wildcard rtl/hfc_bank*.sv) rtl/hfc_sram_256x128.sv rtl/hfc_clock_gate.sv)
+TOP_RTL ?= $(or $(call design_files,designs/himachal_fc.json),rtl/hfc_pkg.sv $(filter-out rtl/hfc_pkg.sv,$(wildcard rtl/*.sv)))
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/tb.mk
+
+# environment of the layout scripts
+LAYOUT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)'
+BANK_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(BANK) ADDITIONAL_LEFS='$(MACRO_LEFS)' \
+  LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LIBS=
+
+# content stamps
+# $(call stamp,FILES) writes the checksums of FILES to the target, and
+# leaves it untouched when they are the same as before
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth-bank floorplan-bank pdn-bank gpl-bank place-bank abstract-bank \
+  synth-top floorplan-top pdn-top place-top ci-flow eqcheck-bank early \
+  check-floorplan check-floorplan-fails pictures model clean-flow FORCE
+
+all: place-bank place-top
+
+FLOW_TOOLS := tools/tools.mk flow/common/libraries.tcl
+
+# partition: synthesis
+$(BANK)/synth.sig: FORCE
+	$(call stamp,$(BANK_RTL) constraints/hfc_bank_func.sdc tools/synth.tcl tools/tools.mk)
+$(BANK)/synth.v: $(BANK)/synth.sig
+	$(call synthesize,hfc_bank,$(BANK),constraints/hfc_bank_func.sdc,$(BANK_RTL),)
+synth-bank: $(BANK)/synth.v
+
+# partition: floorplan, scan swap, macros, taps and pins
+$(BANK)/floorplan.sig: $(BANK)/synth.v FORCE
+	$(call stamp,$< flow/hfc_bank/floorplan.tcl scripts/scan_swap.tcl constraints/hfc_bank_func.sdc $(FLOW_TOOLS))
+$(BANK)/floorplan.odb: $(BANK)/floorplan.sig
+	$(call layout,$(BANK_ENV),flow/hfc_bank/floorplan.tcl,$(BANK)/floorplan.log)
+floorplan-bank: $(BANK)/floorplan.odb
+
+# partition: power grid
+$(BANK)/pdn.sig: $(BANK)/floorplan.odb FORCE
+	$(call stamp,$< flow/hfc_bank/pdn.tcl $(FLOW_TOOLS))
+$(BANK)/pdn.odb: $(BANK)/pdn.sig
+	$(call layout,$(BANK_ENV),flow/hfc_bank/pdn.tcl,$(BANK)/pdn.log)
+pdn-bank: $(BANK)/pdn.odb
+
+# partition: global placement and scan chains
+$(BANK)/gpl.sig: $(BANK)/pdn.odb FORCE
+	$(call stamp,$< flow/hfc_bank/gpl.tcl flow/common/parasitics.tcl scripts/scan_stitch.tcl constraints/hfc_bank_func.sdc $(FLOW_TOOLS))
+$(BANK)/gpl.odb: $(BANK)/gpl.sig
+	$(call layout,$(BANK_ENV),flow/hfc_bank/gpl.tcl,$(BANK)/gpl.log)
+gpl-bank: $(BANK)/gpl.odb
+
+# partition: repair and detailed placement
+$(BANK)/place.sig: $(BANK)/gpl.odb FORCE
+	$(call stamp,$< flow/hfc_bank/place.tcl flow/common/parasitics.tcl constraints/hfc_bank_func.sdc $(FLOW_TOOLS))
+$(BANK)/place.odb: $(BANK)/place.sig
+	$(call layout,$(BANK_ENV),flow/hfc_bank/place.tcl,$(BANK)/place.log)
+place-bank: $(BANK)/place.odb
+
+# partition: abstract view, LEF and one Liberty for each corner
+$(BANK)/abstract.sig: $(BANK)/place.odb FORCE
+	$(call stamp,$< flow/hfc_bank/abstract.tcl flow/common/parasitics.tcl constraints/hfc_bank_func.sdc $(FLOW_TOOLS))
+$(BANK)/hfc_bank.lef: $(BANK)/abstract.sig
+	$(call layout,$(BANK_ENV) CORNER=SS,flow/hfc_bank/abstract.tcl,$(BANK)/abstract_SS.log)
+	$(call layout,$(BANK_ENV) CORNER=TT LIB_FILES='$(LIB_FILES_TT)',flow/hfc_bank/abstract.tcl,$(BANK)/abstract_TT.log)
+	$(call layout,$(BANK_ENV) CORNER=FF LIB_FILES='$(LIB_FILES_FF)',flow/hfc_bank/abstract.tcl,$(BANK)/abstract_FF.log)
+abstract-bank: $(BANK)/hfc_bank.lef
+
+FORCE:

@@ -1,0 +1,155 @@
+# Stitches the scan flops into chains by their places after global placement.
+# The caller sets scan_chains, a dict from each clock to its chain numbers,
+# and scan_report, the file that lists the chains.
+#
+# The flops of one clock are cut into as many vertical strips as the clock
+# has chains, west to east in chain order. A chain climbs the west half of
+# its strip from the south and comes back down the east half. SDFH has only
+# QN, so every stage inverts: bit k of a chain reaches scan_out inverted
+# (length - k) times, which the report and the test patterns account for.
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set max_length 400
+
+# scan flops by clock
+set flops {}
+set clock_of {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDFH* $master] && ![string match DFF* $master] && ![string match SDFL* $master]} {
+    continue
+  }
+  set clock [get_full_name [get_property [sta::find_pin "[$inst getName]/CLK"] clocks]]
+  dict set clock_of [$inst getName] $clock
+  if {[string match SDFH* $master]} {
+    dict lappend flops $clock $inst
+  }
+}
+
+# first stages of synchronizers: fed straight from a flop of another clock
+set first_stages {}
+foreach {clock insts} $flops {
+  foreach inst $insts {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [[$driver getInst] getName]
+      if {[dict exists $clock_of $source] && [dict get $clock_of $source] ne $clock} {
+        dict set first_stages [$inst getName] 1
+      }
+    }
+  }
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]__scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set report [open $scan_report w]
+puts $report "chain\tclock\tlength\tfirst\tlast"
+dict for {clock chains} $scan_chains {
+  if {![dict exists $flops $clock]} {
+    error "scan stitch: no scan flops on clock $clock"
+  }
+  set members [lsort -integer -index 1 [lmap inst [dict get $flops $clock] {
+    list $inst [lindex [location $inst] 0]
+  }]]
+  set total [llength $members]
+  set count [llength $chains]
+  if {$total > $count * $max_length} {
+    error "scan stitch: $total flops on $clock do not fit $count chains of $max_length"
+  }
+
+  set start 0
+  foreach chain $chains {
+    set end [expr {($total * ([lsearch $chains $chain] + 1)) / $count}]
+    set strip [lmap member [lrange $members $start [expr {$end - 1}]] {lindex $member 0}]
+    set start $end
+
+    # up the west half, down the east half
+    set half [expr {[llength $strip] / 2}]
+    set west [lsort -integer -index 1 [lmap inst [lrange $strip 0 [expr {$half - 1}]] {
+      list $inst [lindex [location $inst] 1]
+    }]]
+    set east [lsort -integer -decreasing -index 1 [lmap inst [lrange $strip $half end] {
+      list $inst [lindex [location $inst] 1]
+    }]]
+    set order [lmap member [concat $west $east] {lindex $member 0}]
+
+    # a chain must not end on the first stage of a synchronizer
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+      if {![dict exists $first_stages [[lindex $order $index] getName]]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan stitch: chain $chain holds only synchronizer first stages"
+    }
+    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+    set previous [port_net $block "scan_in\[$chain\]"]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [output_net $block $inst]
+    }
+
+    # the output port leaves its placeholder driver for the last flop
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old [$bterm getNet]
+    if {$old ne "NULL"} {
+      $bterm disconnect
+      if {[llength [$old getBTerms]] == 0} {
+        set loads 0
+        foreach iterm [$old getITerms] {
+          if {[$iterm isInputSignal]} {
+            incr loads
+          }
+        }
+        if {$loads == 0} {
+          foreach iterm [$old getITerms] {
+            set tie [$iterm getInst]
+            if {[string match TIE* [[$tie getMaster] getName]]} {
+              odb::dbInst_destroy $tie
+            }
+          }
+          odb::dbNet_destroy $old
+        }
+      }
+    }
+    $bterm connect $previous
+
+    puts $report "$chain\t$clock\t[llength $order]\t[[lindex $order 0] getName]\t[[lindex $order end] getName]"
+  }
+}
+close $report
+puts "scan stitch: [llength [dict keys $scan_chains]] clocks, chains in $scan_report"
