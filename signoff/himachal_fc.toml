@@ -1,0 +1,33 @@
+include = "signoff/himachal_fc.limits.toml"
+design = "designs/himachal_fc.json"
+
+[vars]
+bank_views = "build/hfc_bank"
+
+[files]
+synth = "build/himachal_fc/synth.v"
+def = "build/himachal_fc/place.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/himachal_fc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/himachal_fc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# the placed partition's abstract view
+[[macro]]
+name = "hfc_bank"
+lef = "$bank_views/hfc_bank.lef"
+gds = "$bank_views/hfc_bank.gds"
+lib = { slow = "$bank_views/hfc_bank_SS.lib", typical = "$bank_views/hfc_bank_TT.lib", fast = "$bank_views/hfc_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
