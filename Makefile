@@ -101,4 +101,11 @@ $(BANK)/hfc_bank.lef: $(BANK)/abstract.sig
 	$(call layout,$(BANK_ENV) CORNER=FF LIB_FILES='$(LIB_FILES_FF)',flow/hfc_bank/abstract.tcl,$(BANK)/abstract_FF.log)
 abstract-bank: $(BANK)/hfc_bank.lef
 
+# top: synthesis with the partition as a black box
+$(TOP)/synth.sig: FORCE
+	$(call stamp,$(TOP_RTL) constraints/himachal_fc_func.sdc tools/synth.tcl tools/tools.mk)
+$(TOP)/synth.v: $(TOP)/synth.sig
+	$(call synthesize,himachal_fc,$(TOP),constraints/himachal_fc_func.sdc,$(TOP_RTL),hfc_bank)
+synth-top: $(TOP)/synth.v
+
 FORCE:
