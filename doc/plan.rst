@@ -189,3 +189,238 @@ The engine ``hfc_engine`` sits at the east end. Its ports:
      - out
      - 1, 4, 8
      - for the ``STATUS`` register
+
+Bank partition
+--------------
+
+Each bank is a hardened partition ``hfc_bank`` with four SRAMs, a four-way
+key compare, a 1,024-bit hit bitmap in flops, a pending-write buffer and a
+table-clear walker. Every partition port is registered next to its pin, so
+the partition's timing at its boundary does not depend on where it is
+placed.
+
+The pending-write buffer holds engine writes until the SRAM of their slot is
+free. A lookup owns the bank in every cycle it arrives, so an engine write
+is posted to the buffer in the cycle it arrives and drains, oldest first, in
+a later cycle without a lookup or READ. The buffer is searched by every
+lookup and every READ in the cycle of their SRAM access, on the state just
+after their input edge, and the youngest entry for each slot replaces the
+SRAM word. An entry leaves the buffer at the edge that writes it into the
+SRAM, because every later search reads the SRAM after that write. The exact
+rule is in the interface document, section Bank pipeline and visibility.
+The depth is the sizing parameter, ``PENDING_DEPTH`` in the package, and is
+the same for every bank.
+
+Each SRAM is reached only through ``hfc_sram_256x128``, which gates the
+macro's clock with its access enable through ``hfc_clock_gate`` (an ASAP7
+integrated clock gate). A bucket read enables all four macros and a slot
+write one.
+
+Displacement engine
+-------------------
+
+The engine at the east end is the only writer of the tables. It holds a learn
+queue of 16 learned misses, several insert operations in flight, one
+operation slot kept for ring commands, and the kick search. Every operation
+reads the key's two buckets first and locks every bucket it reads. On a
+conflict the younger operation restarts from its first read and never waits,
+except that an operation that has posted a write is never restarted, so the
+other one restarts. A kick path is found breadth first, one level (the eight
+residents' alternate buckets) and then two, and is executed from its far
+end. The engine keeps a credit counter for each bank's pending-write buffer.
+
+The operations' outcomes as seen at the ports are specified in the interface
+document, section Engine outcomes.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+     - setup uncertainty
+     - hold uncertainty
+   * - ``clk``
+     - 888.8 ps
+     - 10 ns
+     - 25 ps
+     - 8 ps
+   * - ``ring_clk``
+     - 4.0 ns
+     - 10 ns
+     - 100 ps
+     - 8 ps
+
+The two clocks are asynchronous. Only the top has ``ring_clk`` registers,
+which are the ring station and the ring end of the bridge. The only signals
+that cross are the bridge's request and acknowledge and the core-ready level,
+each through a two-flop synchronizer, and the command and response registers,
+which are held stable while the handshake that qualifies them is in progress.
+The partitions have one clock.
+
+Each reset input is asserted asynchronously into a two-flop reset
+synchronizer of its own domain and released synchronously. These four flops
+are the only ones with an asynchronous reset, and they are not scanned. The
+synchronized core reset is distributed through a register tree of equal depth
+to all eight banks and to the top's units, so that they all leave reset in
+the same cycle. Every other register has a synchronous reset or is qualified
+by a register that has one.
+
+In mode ``shift`` ``scan_en`` is high and both clocks run at 100 MHz. Scan is
+full. Every chain holds registers of one clock only, no chain exceeds 400
+flops and no chain ends on a synchronizer's first stage. Each partition has 12
+chains. The top has 32 chains of its own, and its scan ports also carry the
+partitions' chains, so ``scan_in`` and ``scan_out`` are 128 bits wide.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 wide to 1 high. The banks stand in two rows of
+four, table A (banks 0 to 3) in the north row placed R0 and table B (banks 4
+to 7) in the south row placed MX, bank 0 and bank 4 at the west end. Between
+the rows a band runs the full width of the die and holds all top logic: the
+lookup port and the hashes at its west end, the ring station in its middle,
+and the return chain registers, merge, engine and result register at its east
+end. Lookup and clock pins are at the west end of the band and result pins at
+its east end. The ring and scan pins are on the north edge and reach the band
+over the north row on M7, which the partitions leave free.
+
+All partition pins are on the edge that faces the band, on M3 and M5. Because
+the south row is mirrored about the x axis only, one pin order serves all
+eight banks, and west-to-east order is the same in both rows. Inside a
+partition the four SRAMs stand along the far edge in two facing pairs, MY
+beside R0, so that each pair's pin edges face a shared logic column. The
+compare, buffer, bitmap and port registers fill the strip between the SRAMs
+and the pin edge. The SRAMs sit flush with the partition edge, so no row
+narrower than 14 um is left beside them.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The partition is sized from the 54% utilization target. The first estimate
+before synthesis is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - area (um2)
+   * - four SRAMs, 16.72 x 84.0 um each
+     - 5,618
+   * - about 3,700 scan flops at 0.36 um2
+     - 1,330
+   * - about 16,000 other cells
+     - 1,320
+   * - total placed area
+     - 8,270
+   * - partition area at 54%
+     - 15,300
+
+An outline of 119 x 129 um holds the SRAMs standing 84 um high along the far
+edge and a logic strip of 45 um along the pin edge, with two logic columns of
+about 26 um between the SRAM pairs. These figures are replaced by those of
+the first synthesis, recorded in the run records.
+
+Band width
+~~~~~~~~~~
+
+The band carries every bus between the west end, the banks and the east end.
+Its busiest cut lies between bank columns, where every bus is present.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bus
+     - direction
+     - wires
+   * - key bus
+     - east
+     - 104
+   * - request sideband: tag, default action, learn flag, valid
+     - east
+     - 30
+   * - both hashes, for the engine and the hit snoop
+     - east
+     - 20
+   * - lookup bucket per table and bank valids, at the west cut
+     - east
+     - 24
+   * - two result chains, with refusal and bucket-valid bits
+     - east
+     - 54
+   * - two bucket chains with hit bits
+     - east
+     - 1,032
+   * - credit and clearing wires of the banks west of the cut
+     - east
+     - up to 12
+   * - two write-entry buses
+     - west
+     - 256
+   * - two engine command words
+     - west
+     - 44
+   * - total at the busiest cut
+     - both
+     - about 1,570
+
+The band runs east to west, so its wires use the horizontal layers M4 (48 nm
+pitch) and M6 (64 nm pitch). At about 55% usable tracks that is about 20 wires
+per um, so the band needs about 78 um, and about 85 um with the clock trunk
+and power.
+
+Die size
+~~~~~~~~
+
+Four partitions of 119 um and five channels of 11 um give a width of 531 um.
+The height at 1.5 to 1 is 354 um: two rows of 129 um, the band of 85 um, and
+5.5 um between each row and the die edge. All channels are within the 12 um
+limit.
+
+Clock tree
+----------
+
+``clk`` enters at the west end of the band. A balanced trunk runs along the
+middle of the band with one tap for each bank column, which feeds the clock
+pins of the two banks facing it. The top's registers are balanced to the same
+arrival as the partitions' registers, that is, the trunk latency to a
+partition pin plus the partition's own insertion delay. The port registers at
+the west and east ends must arrive within 30 ps of their mean, because port
+budgets count from that mean. Inside a partition the SRAM clock pins hang on
+the register tree behind their clock gates rather than on a separate macro
+tree.
+
+Power grid
+----------
+
+Partitions have rails on M1 and M2, straps on M5 and M6 and supply pins on
+M6. The top has its mesh on M8 and M9, with M7 straps where it joins the
+partitions' M6 pins. The 3% static drop limit is shared as 1.0% inside a
+partition and 2.0% at the top, because the drops add. Top-level drop is judged
+with the supply fed at bump points, each rail on a 100 um grid. Each SRAM is
+taken at 2.0 mW, which is an estimate on an abstract model. Sign-off adds a
+per-macro figure to the Liberty power, so the partition's configuration adds
+to each SRAM the part of 2.0 mW that its gated Liberty power does not reach in
+the workload. That figure is derived from the first power run.
+
+Timing budgets
+--------------
+
+Lookup inputs and result outputs have 580 ps outside the block, which leaves
+888.8 - 580 - 25 = 283.8 ps between each port and its first or last flop, so
+the port registers sit at the west and east ends. Port budgets count from the
+mean clock arrival at the port registers, so insertion delay does not consume
+them. Ring ports have 1.6 ns of their 4 ns, and scan ports 4 ns of the 10 ns
+shift period.
+
+Every partition port is registered next to its pin. Each partition port gets
+one budget that holds in all eight placements: its input arrives 600 ps after
+the clock, and its output may take 600 ps outside, which leaves about 263 ps
+inside the partition for the pin-to-register or register-to-pin path. These
+starting budgets are refined from flat timing across both levels. The lookup
+hop from the west end, the engine hop from the east end and the return hop to
+the east end must each close in one cycle to the farthest bank at the slow
+corner with OCV.

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. Each row below is a fault that was shown
+with a failing case, the change made to the plan, and the test or run that
+covers it. Rows R1 to R11 come from the first review of the plan and rows S1
+to S6 from a second reading. Bench runs are named by their ``+test`` value.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - row
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - With the engine in the middle of the band, buckets and learned misses
+       cross the band twice. The busiest cut then carries about 2,700 wires,
+       which needs about 135 um of band and channels of about 25 um.
+     - high
+     - The engine sits at the east end beside the return chain registers and
+       the merge. Lookup fields come from the west end and engine fields from
+       the east end, and the key bus runs once to the east end. The cut is
+       about 1,550 wires.
+     - band wire count at every cut in the plan, section Floorplan; top
+       global-route congestion (not run yet)
+   * - R2
+     - Hash seeds in the ring domain return to their reset values on a ring
+       reset, so about half the stored flows hash elsewhere and are learned a
+       second time. The core also read multi-bit ring registers without a
+       synchronizer.
+     - high
+     - Every setting the core reads is a core-domain register, written
+       through the bridge and cleared only by the core reset. A seed write
+       clears the tables.
+     - ``ring_reset``: seed write, load, ring reset, every flow still hits;
+       sign-off crossings check (not run yet)
+   * - R3
+     - Two inserts whose kick searches share a bucket both write the slot
+       that each read as free, and a resident is lost. A ring delete or
+       install racing a kick can resurrect or erase a flow.
+     - high
+     - Every operation locks each bucket it reads until its last write is
+       posted. On a conflict the younger operation restarts and never
+       waits, with the exception of row S2.
+     - model of the engine messages; ``learn`` and ``review``
+   * - R4
+     - A ring reset during a DELETE lets the DELETE's completion answer the
+       next command, and every later response is shifted by one.
+     - high
+     - Replaced by the handshake of row S4: a command from before a ring
+       reset is finished and discarded in the core end before a new one is
+       taken.
+     - ``ring_reset``, ``review``
+   * - R5
+     - After a core reset the ring side can issue an INSTALL into a bucket
+       that the walk has not cleared yet, report success, and lose the entry
+       to the walk. A short core reset could also be missed by a ring-domain
+       synchronizer.
+     - high
+     - A core-ready level falls with the core reset and rises only when the
+       walk ends. It is synchronized into the ring domain, and commands are
+       answered NOT_READY until it rises. The walk lasts about 57 ring
+       cycles, so a short reset is always seen.
+     - ``core_reset``
+   * - R6
+     - A learned miss queued before a ring install of the same key writes the
+       default action, the install then finds the key present and stops, and
+       the flow keeps the wrong action.
+     - medium
+     - A ring install of a present key rewrites its action in place.
+       Learned inserts keep the present-key rule, so the installed action
+       wins in either order.
+     - ``review``
+   * - R7
+     - Latency was defined from sampling edge to launch edge, which gives 10
+       for the planned table, so a bench written from it expects 12 cycles.
+     - medium
+     - Latency is defined at the ports: a request in cycle *n* has its result
+       in cycle *n* + 11.
+     - ``latency``, figure ``lookup_latency_cycles`` from every bank
+   * - R8
+     - A bench that sends every lookup to one bank starves that bank of
+       engine reads and writes, the learn queue fills, and ring commands for
+       other banks find no operation slot.
+     - medium
+     - An operation whose reads are refused 16 times is dropped and counted,
+       and one operation slot is kept for ring commands.
+     - ``review``
+   * - R9
+     - The SRAM's Liberty charges clock energy on every edge, so an ungated
+       SRAM models about 3.2 mW and no per-macro figure can bring it to
+       2.0 mW.
+     - medium
+     - Each SRAM's clock is gated with its access enable in the wrapper. The
+       partition's configuration adds the remainder that brings each SRAM to
+       2.0 mW in the workload.
+     - partition sign-off power and ir (not run yet)
+   * - R10
+     - A result register clocked at the balanced latency was thought to miss
+       the 283.8 ps output path.
+     - none
+     - Not a fault, because port budgets count from the mean clock arrival at
+       the port registers. The west and east port registers must arrive
+       within 30 ps of their mean.
+     - top sign-off clocks check (not run yet)
+   * - R11
+     - The top's units may need 25,000 to 30,000 cells rather than 17,000.
+     - note
+     - No change to the plan. Cells are counted at the first synthesis and
+       the planned size is corrected if it is still off after the pending
+       buffer depth is set.
+     - first synthesis counts in the run records
+   * - S1
+     - An engine read that does not search the pending-write buffer sees a
+       slot as free while a write to it is still pending, so a second insert
+       overwrites the first flow, and a late learned miss can insert a key
+       twice.
+     - high
+     - Engine reads search the pending-write buffer exactly as lookups do,
+       and the youngest pending write of each slot is merged into
+       ``rsp_bucket``. The visibility rule is stated for READ and lookup
+       alike.
+     - model of the bank pipeline; ``second_review``
+   * - S2
+     - The age rule can restart an operation that has already moved a
+       resident to its new place. It then writes its key elsewhere and the
+       resident stays in both tables.
+     - high
+     - An operation that has posted a write is never restarted. Any
+       operation that meets its locks restarts instead, whatever its age.
+       All locks of a path are taken before its first write.
+     - model of the engine messages; ``second_review``
+   * - S3
+     - A seed write starts the table clear while the engine and ring
+       commands keep running, so an acknowledged install can be erased by the
+       walk and an insert hashed with the old seed can survive it.
+     - high
+     - A seed write lowers core-ready and ``lookup_ready``, the engine
+       abandons its operations and learn queue, the banks discard their
+       pending writes, and then the seed changes and the walk runs. The
+       write is acknowledged when the walk ends.
+     - ``second_review``
+   * - S4
+     - One sequence bit cannot tell commands before and after a ring reset
+       apart, because the bit restarts at the same value, so an old
+       completion can answer a new command.
+     - high
+     - The bridge uses a four-phase handshake. After a ring reset the ring
+       end keeps its request low for two ring cycles and raises it again only
+       when the acknowledge is low. A core end that sees the request fall
+       finishes the old command, discards its response and raises no
+       acknowledge.
+     - ``ring_reset``, ``second_review``
+   * - S5
+     - A learned miss waiting in the queue is inserted after a ring delete of
+       the same key has completed, so the flow returns with a withdrawn
+       action.
+     - medium
+     - A ring delete removes every queued learned miss of its key, and
+       abandons every learned insert of the key in flight that has not
+       posted a write, before it completes.
+     - model of the engine messages; ``second_review``
+   * - S6
+     - Hit bits stay with the slot when a flow is moved, so the bitmap shows
+       a new flow as used and the moved flow as idle, and software ages out
+       an active flow.
+     - medium
+     - READ returns the four hit bits and every WRITE carries one. A move
+       writes the bit with the resident, including hits that arrive during
+       the move, and a new insert writes zero.
+     - ``second_review``
