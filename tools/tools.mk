@@ -17,7 +17,7 @@ define layout
 	$(1) laypnr -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
-# $(call equivalence,LEVEL): the scan-stitched netlist of a level against its RTL
+# $(call equivalence,TOP,NETLIST,STAGES,OUT_DIR,RTL)
 define equivalence
-	tools/eqcheck/run.sh $(1)
+	tools/eqcheck/run.sh $(1) $(2) $(3) $(4) '$(LIB_FILES_SS)' '$(5)'
 endef
