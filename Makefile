@@ -101,11 +101,43 @@ $(BANK)/hfc_bank.lef: $(BANK)/abstract.sig
 	$(call layout,$(BANK_ENV) CORNER=FF LIB_FILES='$(LIB_FILES_FF)',flow/hfc_bank/abstract.tcl,$(BANK)/abstract_FF.log)
 abstract-bank: $(BANK)/hfc_bank.lef
 
+# partition: equivalence of the scan-stitched netlist with the RTL
+eqcheck-bank: $(BANK)/gpl.odb
+	$(call equivalence,hfc_bank,$(BANK)/gpl.v,$(BANK)/stages,$(BANK)/eqcheck,$(BANK_RTL))
+
+ci-flow: $(BANK)/gpl.odb
+
 # top: synthesis with the partition as a black box
 $(TOP)/synth.sig: FORCE
 	$(call stamp,$(TOP_RTL) constraints/himachal_fc_func.sdc tools/synth.tcl tools/tools.mk)
 $(TOP)/synth.v: $(TOP)/synth.sig
 	$(call synthesize,himachal_fc,$(TOP),constraints/himachal_fc_func.sdc,$(TOP_RTL),hfc_bank)
 synth-top: $(TOP)/synth.v
+
+# top: the placed partition's view at the slow corner
+TOP_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(TOP) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK)/hfc_bank.lef' \
+  LIB_FILES='$(LIB_FILES_SS)' ADDITIONAL_LIBS=$(BANK)/hfc_bank_SS.lib
+TOP_VIEWS := $(BANK)/hfc_bank.lef $(BANK)/hfc_bank_SS.lib
+
+# top: floorplan, scan swap, partitions, taps and pins
+$(TOP)/floorplan.sig: $(TOP)/synth.v $(BANK)/hfc_bank.lef FORCE
+	$(call stamp,$< $(TOP_VIEWS) flow/himachal_fc/floorplan.tcl scripts/scan_swap.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
+$(TOP)/floorplan.odb: $(TOP)/floorplan.sig
+	$(call layout,$(TOP_ENV),flow/himachal_fc/floorplan.tcl,$(TOP)/floorplan.log)
+floorplan-top: $(TOP)/floorplan.odb
+
+# top: power mesh
+$(TOP)/pdn.sig: $(TOP)/floorplan.odb FORCE
+	$(call stamp,$< flow/himachal_fc/pdn.tcl $(FLOW_TOOLS))
+$(TOP)/pdn.odb: $(TOP)/pdn.sig
+	$(call layout,$(TOP_ENV),flow/himachal_fc/pdn.tcl,$(TOP)/pdn.log)
+pdn-top: $(TOP)/pdn.odb
+
+# top: global placement, scan chains, repair and detailed placement
+$(TOP)/place.sig: $(TOP)/pdn.odb FORCE
+	$(call stamp,$< $(TOP_VIEWS) flow/himachal_fc/place.tcl flow/common/parasitics.tcl scripts/scan_stitch.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
+$(TOP)/place.odb: $(TOP)/place.sig
+	$(call layout,$(TOP_ENV),flow/himachal_fc/place.tcl,$(TOP)/place.log)
+place-top: $(TOP)/place.odb
 
 FORCE:

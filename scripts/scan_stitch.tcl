@@ -3,14 +3,14 @@
 # and scan_report, the file that lists the chains.
 #
 # The flops of one clock are cut into as many vertical strips as the clock
-# has chains, west to east in chain order. A chain climbs the west half of
-# its strip from the south and comes back down the east half. SDFH has only
-# QN, so every stage inverts: bit k of a chain reaches scan_out inverted
-# (length - k) times, which the report and the test patterns account for.
+# has chains, west to east in chain order. SDFH has only QN, so every stage
+# inverts: the bit shifted in at scan_in reaches the flop at place k (from 1)
+# inverted k - 1 times and scan_out inverted length times, which the test
+# patterns account for.
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set max_length 400
+set die_middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
 
 # scan flops by clock
 set flops {}
@@ -50,6 +50,32 @@ foreach {clock insts} $flops {
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
+}
+
+proc pin_center {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# the flop nearest a point, leaving out those named in skip
+proc nearest {insts point skip} {
+  set best ""
+  set best_distance 0
+  foreach inst $insts {
+    if {[dict exists $skip [$inst getName]]} {
+      continue
+    }
+    lassign [location $inst] x y
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "scan stitch: no flop left to end a chain on"
+  }
+  return $best
 }
 
 proc port_net {block name} {
@@ -96,26 +122,27 @@ dict for {clock chains} $scan_chains {
     set strip [lmap member [lrange $members $start [expr {$end - 1}]] {lindex $member 0}]
     set start $end
 
-    # up the west half, down the east half
-    set half [expr {[llength $strip] / 2}]
-    set west [lsort -integer -index 1 [lmap inst [lrange $strip 0 [expr {$half - 1}]] {
-      list $inst [lindex [location $inst] 1]
-    }]]
-    set east [lsort -integer -decreasing -index 1 [lmap inst [lrange $strip $half end] {
-      list $inst [lindex [location $inst] 1]
-    }]]
-    set order [lmap member [concat $west $east] {lindex $member 0}]
-
-    # a chain must not end on the first stage of a synchronizer
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-      if {![dict exists $first_stages [[lindex $order $index] getName]]} {
-        break
-      }
-    }
-    if {$index < 0} {
-      error "scan stitch: chain $chain holds only synchronizer first stages"
-    }
-    set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    # The head is the flop nearest the chain's scan_in pin and the tail the
+    # flop nearest its scan_out pin, but never a synchronizer's first stage.
+    # Between them the chain leaves the pin edge in the west half of the
+    # strip and comes back in the east half.
+    set input_pin [pin_center $block "scan_in\[$chain\]"]
+    set output_pin [pin_center $block "scan_out\[$chain\]"]
+    set head [nearest $strip $input_pin {}]
+    set tail [nearest [lsearch -all -inline -not -exact $strip $head] $output_pin $first_stages]
+    set middle [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $strip $head] $tail]
+    set north [expr {[lindex $output_pin 1] > $die_middle}]
+    set half [expr {[llength $middle] / 2}]
+    set away [lmap inst [lrange $middle 0 [expr {$half - 1}]] {
+      list $inst [expr {$north ? -[lindex [location $inst] 1] : [lindex [location $inst] 1]}]
+    }]
+    set back [lmap inst [lrange $middle $half end] {
+      list $inst [expr {$north ? -[lindex [location $inst] 1] : [lindex [location $inst] 1]}]
+    }]
+    set order [concat [list $head] \
+      [lmap member [lsort -integer -index 1 $away] {lindex $member 0}] \
+      [lmap member [lsort -integer -decreasing -index 1 $back] {lindex $member 0}] \
+      [list $tail]]
 
     set previous [port_net $block "scan_in\[$chain\]"]
     foreach inst $order {
