@@ -73,7 +73,7 @@ floorplan-bank: $(BANK)/floorplan.odb
 
 # partition: power grid
 $(BANK)/pdn.sig: $(BANK)/floorplan.odb FORCE
-	$(call stamp,$< flow/hfc_bank/pdn.tcl $(FLOW_TOOLS))
+	$(call stamp,$< flow/hfc_bank/pdn.tcl flow/common/supply_pins.tcl $(FLOW_TOOLS))
 $(BANK)/pdn.odb: $(BANK)/pdn.sig
 	$(call layout,$(BANK_ENV),flow/hfc_bank/pdn.tcl,$(BANK)/pdn.log)
 pdn-bank: $(BANK)/pdn.odb
@@ -128,7 +128,7 @@ floorplan-top: $(TOP)/floorplan.odb
 
 # top: power mesh
 $(TOP)/pdn.sig: $(TOP)/floorplan.odb FORCE
-	$(call stamp,$< flow/himachal_fc/pdn.tcl $(FLOW_TOOLS))
+	$(call stamp,$< flow/himachal_fc/pdn.tcl flow/common/supply_pins.tcl $(FLOW_TOOLS))
 $(TOP)/pdn.odb: $(TOP)/pdn.sig
 	$(call layout,$(TOP_ENV),flow/himachal_fc/pdn.tcl,$(TOP)/pdn.log)
 pdn-top: $(TOP)/pdn.odb
@@ -139,5 +139,38 @@ $(TOP)/place.sig: $(TOP)/pdn.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.sig
 	$(call layout,$(TOP_ENV),flow/himachal_fc/place.tcl,$(TOP)/place.log)
 place-top: $(TOP)/place.odb
+
+# own checks of floorplan, pins, macros, chains and layers
+CELL_LEFS := $(SC_LEF) $(MACRO_LEFS)
+check_floorplan = python3 scripts/check_floorplan.py --level $(1) --def $(2) --flow flow/$(1) \
+  $(foreach lef,$(CELL_LEFS) $(3),--lef $(lef))
+check-floorplan: $(BANK)/place.odb $(TOP)/place.odb
+	$(call check_floorplan,hfc_bank,$(BANK)/place.def)
+	$(call check_floorplan,himachal_fc,$(TOP)/place.def,$(BANK)/hfc_bank.lef)
+
+# the same check on a copy of the partition with its clock pin moved to the
+# north edge, which it must fail
+check-floorplan-fails: $(BANK)/place.odb
+	python3 scripts/move_pin.py $(BANK)/place.def clk north $(BANK)/moved_pin.def
+	@if $(call check_floorplan,hfc_bank,$(BANK)/moved_pin.def); then \
+	  echo "the check passed a pin on the wrong edge"; exit 1; \
+	else echo "the check failed on the moved pin, as it must"; fi
+
+# constraints and taps of both levels, before routing
+early: $(BANK)/place.odb $(TOP)/synth.v
+	signoff run -j 8 signoff/hfc_bank.toml --early $(BANK)/place.def --out $(BUILD)/signoff/hfc_bank.early
+	signoff run -j 8 signoff/himachal_fc.toml --early $(if $(wildcard $(TOP)/place.def),$(TOP)/place.def,$(TOP)/synth.v) \
+	  --out $(BUILD)/signoff/himachal_fc.early
+
+# pictures of the placed levels, drawn by the open tools
+pictures: $(BANK)/place.odb $(TOP)/place.odb
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS)' DEF=$(BANK)/place.def \
+	  PICTURE=runs/hfc_bank_placed.png RESOLUTION=0.25 openroad -exit flow/common/picture.tcl > $(BUILD)/pictures/hfc_bank.log 2>&1
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK)/hfc_bank.lef' DEF=$(TOP)/place.def \
+	  PICTURE=runs/himachal_fc_placed.png RESOLUTION=0.27 openroad -exit flow/common/picture.tcl > $(BUILD)/pictures/himachal_fc.log 2>&1
+
+clean-flow:
+	rm -rf $(BANK) $(TOP)
 
 FORCE:
