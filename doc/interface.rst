@@ -416,7 +416,7 @@ every WRITE registered at an edge before *t*, and no WRITE registered at *t* or
 later. Where several such writes address one slot, the latest one is seen. In
 the bucket returned by a READ every slot shows this merged contents.
 
-The buffer holds ``PENDING_DEPTH`` entries (8). The engine keeps a credit
+The buffer holds ``PENDING_DEPTH`` entries (9). The engine keeps a credit
 counter of the free entries of each bank and never posts a WRITE to a full
 buffer. A WRITE to a full buffer is lost.
 
