@@ -90,7 +90,7 @@ $(BANK)/place.sig: $(BANK)/gpl.odb FORCE
 	$(call stamp,$< flow/hfc_bank/place.tcl flow/common/parasitics.tcl constraints/hfc_bank_func.sdc $(FLOW_TOOLS))
 $(BANK)/place.odb: $(BANK)/place.sig
 	$(call layout,$(BANK_ENV),flow/hfc_bank/place.tcl,$(BANK)/place.log)
-place-bank: $(BANK)/place.odb
+place-bank: $(BANK)/place.odb $(BANK)/hfc_bank.lef
 
 # partition: abstract view, LEF and one Liberty for each corner
 $(BANK)/abstract.sig: $(BANK)/place.odb FORCE
