@@ -1,5 +1,3 @@
-# Tool commands of the flow. The Makefile calls these macros and names no tool.
-
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ*
 
 # $(call synthesize,TOP,OUT_DIR,SDC,FILES,BLACKBOXES)

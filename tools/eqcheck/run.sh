@@ -1,9 +1,6 @@
 #!/bin/bash
-# Proves the scan-stitched netlist of a level equal to its RTL, with scan_en
-# held low and the scan outputs taken off both sides. eqcheck refuses a path
-# through a symbolic link and inputs in its working folder, so it runs in the
-# real build folder with its inputs one folder below.
-#   run.sh TOP NETLIST STAGES OUT LIBS RTL
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one below.
 set -euo pipefail
 top=$1 netlist=$2 stages=$3 out=$4 libs=$5 rtl=$6
 here=$(pwd)
