@@ -1,6 +1,3 @@
-# Himachal-FC implementation flow. Build output goes to build/<level>/, and
-# a stage runs again when the contents of its inputs change.
-
 BUILD := build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_DIR ?= /opt/signoff

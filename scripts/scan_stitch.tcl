@@ -1,12 +1,8 @@
-# Stitches the scan flops into chains by their places after global placement.
-# The caller sets scan_chains, a dict from each clock to its chain numbers,
-# and scan_report, the file that lists the chains.
+# the caller sets scan_chains (clock to chain numbers) and scan_report
 #
-# The flops of one clock are cut into as many vertical strips as the clock
-# has chains, west to east in chain order. SDFH has only QN, so every stage
-# inverts: the bit shifted in at scan_in reaches the flop at place k (from 1)
-# inverted k - 1 times and scan_out inverted length times, which the test
-# patterns account for.
+# SDFH has only QN, so every stage inverts: the bit shifted in at scan_in
+# reaches the flop at place k (from 1) inverted k - 1 times and scan_out
+# inverted length times, which the test patterns must account for.
 
 set block [ord::get_db_block]
 set max_length 400
@@ -101,6 +97,7 @@ proc output_net {block inst} {
   return $net
 }
 
+# one vertical strip of flops a chain, west to east in chain order
 set report [open $scan_report w]
 puts $report "chain\tclock\tlength\tfirst\tlast"
 dict for {clock chains} $scan_chains {
@@ -122,7 +119,7 @@ dict for {clock chains} $scan_chains {
     set strip [lmap member [lrange $members $start [expr {$end - 1}]] {lindex $member 0}]
     set start $end
 
-    # The head is the flop nearest the chain's scan_in pin and the tail the
+    # the head is the flop nearest the chain's scan_in pin and the tail the
     # flop nearest its scan_out pin, but never a synchronizer's first stage.
     # Between them the chain leaves the pin edge in the west half of the
     # strip and comes back in the east half.

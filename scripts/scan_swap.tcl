@@ -1,4 +1,4 @@
-# Every DFFHQN becomes the SDFH of its size and threshold. The cells differ in
+# every DFFHQN becomes the SDFH of its size and threshold. The cells differ in
 # pin count, so each flop is rebuilt under its own name. Asynchronous flops
 # (reset synchronizers) have no scan twin and stay as they are.
 
