@@ -153,11 +153,11 @@ check-floorplan-fails: $(BANK)/place.odb
 	  echo "the check passed a pin on the wrong edge"; exit 1; \
 	else echo "the check failed on the moved pin, as it must"; fi
 
-# constraints and taps of both levels, before routing
+# constraints of both levels before routing, with the taps of the placed
+# partition; the top is judged on its netlist, which CI does not place
 early: $(BANK)/place.odb $(TOP)/synth.v
 	signoff run -j 8 signoff/hfc_bank.toml --early $(BANK)/place.def --out $(BUILD)/signoff/hfc_bank.early
-	signoff run -j 8 signoff/himachal_fc.toml --early $(if $(wildcard $(TOP)/place.def),$(TOP)/place.def,$(TOP)/synth.v) \
-	  --out $(BUILD)/signoff/himachal_fc.early
+	signoff run -j 8 signoff/himachal_fc.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/himachal_fc.early
 
 # pictures of the placed levels, drawn by the open tools
 pictures: $(BANK)/place.odb $(TOP)/place.odb
