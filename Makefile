@@ -155,7 +155,7 @@ check-floorplan-fails: $(BANK)/place.odb
 
 # constraints of both levels before routing, with the taps of the placed
 # partition; the top is judged on its netlist, which CI does not place
-early: $(BANK)/place.odb $(TOP)/synth.v
+early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/synth.v
 	signoff run -j 8 signoff/hfc_bank.toml --early $(BANK)/place.def --out $(BUILD)/signoff/hfc_bank.early
 	signoff run -j 8 signoff/himachal_fc.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/himachal_fc.early
 
