@@ -154,7 +154,8 @@ were taken, one for each request, and ``result_valid`` is low in every other
 cycle. A request presented while ``lookup_ready`` is low is ignored and has no
 result.
 
-``lookup_ready`` is low while the core is in reset, during the table clear
+``lookup_ready`` falls at the first rising edge of ``clk`` after ``rst_n``
+falls, and is low while the core is in reset, during the table clear
 that follows a core reset, and during the clear that follows a seed write. It
 is driven from a register and changes only at a rising edge of ``clk``.
 
@@ -464,8 +465,9 @@ and an argument in bits 7:0. Himachal-FC is station 0xC. A frame with another
 station address is forwarded to ``ring_out`` one ring cycle later, unchanged.
 A command frame for station 0xC is taken off the ring, and a response frame
 with station address 0xC is sent when the command completes, after any frame
-that is being forwarded. Words arriving while the station sends a response
-are lost, since the ring protocol does not allow them.
+that is being forwarded. A frame for station 0xC that arrives while a command is outstanding, and any
+frame whose header arrives while the station sends a response, is dropped
+whole, since the ring protocol does not allow them.
 
 Commands
 ~~~~~~~~
@@ -487,7 +489,7 @@ Commands
      - WRITE register
      - register address
      - value
-     - value written
+     - the payload word as received
    * - 0x3
      - INSTALL
      - 0
@@ -645,9 +647,12 @@ still waiting, sees the acknowledge stay low and the core-ready level fall,
 and answers the waiting command with NOT_READY.
 
 A ring reset (``ring_rst_n`` low) clears the ring station and the ring end of
-the bridge, and leaves lookups, the engine and the tables undisturbed. Words
-arriving while the ring is in reset, and in the first ring cycle after it, are
-dropped. The ring end keeps its request low for at least two ring cycles after
+the bridge, and leaves lookups, the engine and the tables undisturbed. The
+ring reset ends at the fifth rising edge of ``ring_clk`` after ``ring_rst_n``
+rises. Words sampled before that edge are dropped, and so is a frame that is
+still in progress at it (``ring_in_valid`` high at that edge). A frame whose
+header is sampled at any later edge is taken, so a command can start in the
+first ring cycle after the reset ends. The ring end keeps its request low for at least two ring cycles after
 the reset ends. A command that was in the core end when its request fell is
 finished, its response is discarded, and no acknowledge is raised for it. The
 ring end raises its next request only when it sees the acknowledge low, and
