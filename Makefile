@@ -31,6 +31,8 @@ TOP_RTL ?= $(or $(call design_files,designs/himachal_fc.json),rtl/hfc_pkg.sv $(f
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
+-include flow/hfc_bank/backend.mk
+-include flow/himachal_fc/backend.mk
 
 # environment of the layout scripts
 LAYOUT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)'
