@@ -1,9 +1,13 @@
 include = "signoff/hfc_bank.limits.toml"
 design = "designs/hfc_bank.json"
 
+[vars]
+results = "build/hfc_bank"
+
 [files]
-synth = "build/hfc_bank/synth.v"
-def = "build/hfc_bank/place.def"
+synth = "$results/synth.v"
+def = "$results/final.def"
+gds = "$results/final/hfc_bank.gds"
 
 [[mode]]
 name = "func"

@@ -2,7 +2,7 @@ include = "signoff/himachal_fc.limits.toml"
 design = "designs/himachal_fc.json"
 
 [vars]
-bank_views = "build/hfc_bank"
+bank_views = "build/hfc_bank/final"
 
 [files]
 synth = "build/himachal_fc/synth.v"

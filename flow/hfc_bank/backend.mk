@@ -96,10 +96,10 @@ picture-bank: $(BANK)/final.odb
 
 # sign-off: timing alone while working, and the whole run
 signoff-bank-timing: $(BANK_VIEWS) $(BANK_FINAL)/hfc_bank.gds
-	signoff run signoff/hfc_bank.toml --only slack,electrical,clocks --out $(BUILD)/signoff-bank-timing
+	signoff run -j 8 signoff/hfc_bank.toml --only slack,electrical,clocks --out $(BUILD)/signoff-bank-timing
 
 signoff-bank: $(BANK_VIEWS) $(BANK_FINAL)/hfc_bank.gds check-bank-cells check-bank-clock sim-bank-scan sim-bank-reset
-	signoff run signoff/hfc_bank.toml --out $(BUILD)/signoff-bank
+	signoff run -j 8 signoff/hfc_bank.toml --out $(BUILD)/signoff-bank
 
 # own checks
 # utilization and SLVT share of the routed cells
