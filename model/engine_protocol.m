@@ -659,10 +659,16 @@ ruleset i : OperationIndex; b : Bucket do
         if operation[j].posted & !younger(i, j) then
           cover "older operation restarts on a partly executed path" true;
         end;
+        if operation[j].posted & operation[j].planned > 1 & operation[i].kind != LEARN then
+          cover "ring command waits out a kick path" true;
+        end;
         restart(i);
         return;
       end;
       cover "younger operation restarted by an older one" true;
+      if operation[i].kind != LEARN & searching(j) then
+        cover "ring command restarts a kick search" true;
+      end;
       restart(j);
     end;
     owner[b] := i;
