@@ -705,8 +705,10 @@ Where requests meet on one address or resource:
    * - ring install and a learned miss of the same key
      - the key ends with the installed action, in either order
    * - ring delete and a learned miss of the same key
-     - the key is absent after DONE, unless a later lookup, taken after the
-       delete's response, learns it again
+     - learned misses queued before the delete are cancelled, so the key
+       does not return with their action; a lookup taken after the delete's
+       write has reached the table misses and may learn the key again with
+       its own action, even before the DONE response leaves the ring port
    * - ring delete or install and a kick that moves the key
      - serialized by the bucket locks; the delete removes the key and the
        install rewrites it, wherever the kick left it

@@ -115,7 +115,9 @@ The engine ``hfc_engine`` sits at the east end. Its ports:
      - in
      - 1
      - one-cycle pulse: abandon every operation, empty the learn queue,
-       restore all credits, then issue CLEAR to all eight banks
+       then issue CLEAR to all eight banks; answers and credit pulses of
+       abandoned operations are dropped, and the credits return to the full
+       depth only when the banks' walks have ended
    * - ``clear_issued``
      - out
      - 1
