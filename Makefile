@@ -134,7 +134,7 @@ pdn-top: $(TOP)/pdn.odb
 
 # top: global placement, scan chains, repair and detailed placement
 $(TOP)/place.sig: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_VIEWS) flow/himachal_fc/place.tcl flow/common/parasitics.tcl scripts/scan_stitch.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
+	$(call stamp,$< $(TOP_VIEWS) flow/himachal_fc/place.tcl flow/himachal_fc/fences.tcl flow/common/parasitics.tcl scripts/scan_stitch.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
 $(TOP)/place.odb: $(TOP)/place.sig
 	$(call layout,$(TOP_ENV),flow/himachal_fc/place.tcl,$(TOP)/place.log)
 place-top: $(TOP)/place.odb
