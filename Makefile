@@ -50,7 +50,7 @@ endef
 
 .PHONY: all synth-bank floorplan-bank pdn-bank gpl-bank place-bank abstract-bank \
   synth-top floorplan-top pdn-top place-top ci-flow eqcheck-bank early \
-  check-floorplan check-floorplan-fails pictures model clean-flow FORCE
+  check-floorplan check-placement-top check-floorplan-fails pictures model clean-flow FORCE
 
 all: place-bank place-top
 
@@ -143,8 +143,14 @@ place-top: $(TOP)/place.odb
 CELL_LEFS := $(SC_LEF) $(MACRO_LEFS)
 check_floorplan = python3 scripts/check_floorplan.py --level $(1) --def $(2) --flow flow/$(1) \
   $(foreach lef,$(CELL_LEFS) $(3),--lef $(lef))
-check-floorplan: $(BANK)/place.odb $(TOP)/place.odb
+
+# CI places the partition but takes the top only to its power grid, so the
+# top's chains and unit places are checked by check-placement-top
+check-floorplan: $(BANK)/place.odb $(TOP)/pdn.odb
 	$(call check_floorplan,hfc_bank,$(BANK)/place.def)
+	$(call check_floorplan,himachal_fc,$(TOP)/pdn.def,$(BANK)/hfc_bank.lef) --stage grid
+
+check-placement-top: $(TOP)/place.odb
 	$(call check_floorplan,himachal_fc,$(TOP)/place.def,$(BANK)/hfc_bank.lef)
 
 # the same check on a copy of the partition with its clock pin moved to the
@@ -156,10 +162,12 @@ check-floorplan-fails: $(BANK)/place.odb
 	else echo "the check failed on the moved pin, as it must"; fi
 
 # constraints of both levels before routing, with the taps of the placed
-# partition; the top is judged on its netlist, which CI does not place
-early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/synth.v
+# partition and of the top's power grid, which CI builds without placing the
+# top. The top reads the placed partition's views, as CI routes no partition.
+early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/pdn.odb
 	signoff run -j 8 signoff/hfc_bank.toml --early $(BANK)/place.def --out $(BUILD)/signoff/hfc_bank.early
-	signoff run -j 8 signoff/himachal_fc.toml --early $(TOP)/synth.v --out $(BUILD)/signoff/himachal_fc.early
+	signoff run -j 8 signoff/himachal_fc.toml --early $(TOP)/pdn.def -D bank_views=$(BANK) \
+	  --out $(BUILD)/signoff/himachal_fc.early
 
 # pictures of the placed levels, drawn by the open tools
 pictures: $(BANK)/place.odb $(TOP)/place.odb

@@ -30,6 +30,10 @@ TARGETS = {
         "supply_straps": {"M1", "M2", "M7", "M8", "M9"},
         "supply_pins": {"M9"},
         "chains": [(chain, f"scan_in[{chain}]", f"scan_out[{chain}]") for chain in range(96, 128)],
+        # registers of each unit within a stretch of the die's width, from the west
+        "units": [(("u_lookup_port", "u_hash_stage", "u_request_xbar"), 0.0, 0.1),
+                  (("u_ring_station", "u_bridge_ring"), 0.4, 0.6),
+                  (("u_return_xbar", "u_merge", "u_engine"), 0.5, 1.0)],
     },
 }
 
@@ -72,7 +76,7 @@ def sections(text):
     return found
 
 
-def read_def(path):
+def read_def(path, placed):
     text = Path(path).read_text()
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
@@ -93,6 +97,8 @@ def read_def(path):
         if words[0] != "-":
             raise Unreadable(f"component: {statement[:60]}")
         place = [i for i, w in enumerate(words) if w in ("PLACED", "FIXED", "FIRM", "COVER")]
+        if not place and not placed:
+            continue
         if not place:
             raise Unreadable(f"unplaced component {words[1]}")
         at = place[0]
@@ -305,6 +311,20 @@ def check_bank(design, sizes, targets, misses, notes):
             misses.append(f"pin {name} on {sorted(pin['layers'])}, not M3 or M5")
 
 
+def check_units(design, targets, misses, notes):
+    width = design["die"][2] - design["die"][0]
+    for units, low, high in targets["units"]:
+        xs = [c["x"] for name, c in design["components"].items()
+              if name.replace("\\", "").split(".")[0] in units and c["master"].startswith(("SDF", "DFF"))]
+        if not xs:
+            misses.append(f"no registers of {', '.join(units)}")
+            continue
+        notes.append(f"{', '.join(units)}: {len(xs)} registers from x {min(xs):.1f} to {max(xs):.1f} um")
+        if min(xs) < low * width - 0.001 or max(xs) > high * width + 0.001:
+            misses.append(f"registers of {', '.join(units)} reach from x {min(xs):.1f} to {max(xs):.1f} um, "
+                          f"outside {low * width:.1f} to {high * width:.1f} um")
+
+
 def check_top(design, sizes, targets, misses, notes):
     xlo, ylo, xhi, yhi = design["die"]
     aspect = (xhi - xlo) / (yhi - ylo)
@@ -403,12 +423,15 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--flow", required=True)
+    parser.add_argument("--stage", choices=("grid", "placed"), default="placed",
+                        help="grid: after the power grid, with cells not yet placed and chains not yet stitched")
     args = parser.parse_args()
+    placed = args.stage == "placed"
     targets = TARGETS[args.level]
     misses, notes = [], []
     try:
         sizes = read_lef_sizes(args.lef)
-        design = read_def(args.def_file)
+        design = read_def(args.def_file, placed)
         for component in design["components"].values():
             if component["master"] not in sizes:
                 raise Unreadable(f"no LEF size for {component['master']}")
@@ -430,7 +453,10 @@ def main():
             check_bank(design, sizes, targets, misses, notes)
         else:
             check_top(design, sizes, targets, misses, notes)
-        chains(design, sizes, targets, misses, notes)
+            if placed:
+                check_units(design, targets, misses, notes)
+        if placed:
+            chains(design, sizes, targets, misses, notes)
     except (OSError, Unreadable, KeyError, ValueError, IndexError) as error:
         print(f"FAIL {args.level}: input not read: {error}")
         return 1
@@ -442,7 +468,7 @@ def main():
     if len(misses) > 25:
         print(f"  and {len(misses) - 25} more misses")
     verdict = "FAIL" if misses else "PASS"
-    print(f"{verdict} {args.level}: {len(misses)} misses")
+    print(f"{verdict} {args.level} ({args.stage}): {len(misses)} misses")
     return 1 if misses else 0
 
 
