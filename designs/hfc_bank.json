@@ -38,6 +38,7 @@
       "rtl/hfc_engine_learn_queue.sv",
       "rtl/hfc_engine_lfsr.sv",
       "rtl/hfc_engine_locks.sv",
+      "rtl/hfc_engine_path.sv",
       "rtl/hfc_engine_port.sv",
       "rtl/hfc_engine_ring.sv",
       "rtl/hfc_engine_slot.sv",
