@@ -93,7 +93,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/hfc_ref_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "hfc_bank"
   ],
   "platform": "asap7",
   "flow": {
