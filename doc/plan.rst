@@ -222,17 +222,44 @@ Displacement engine
 -------------------
 
 The engine at the east end is the only writer of the tables. It holds a learn
-queue of 16 learned misses, several insert operations in flight, one
-operation slot kept for ring commands, and the kick search. Every operation
-reads the key's two buckets first and locks every bucket it reads. On a
-conflict the younger operation restarts from its first read and never waits,
-except that an operation that has posted a write is never restarted, so the
-other one restarts. A kick path is found breadth first, one level (the eight
-residents' alternate buckets) and then two, and is executed from its far
-end. The engine keeps a credit counter for each bank's pending-write buffer.
+queue of 16 learned misses, seven operation slots for learned inserts, one
+slot kept for ring commands, and one kick unit that runs the breadth-first
+search for operations whose two buckets are full. Each table side has its own
+command port, which issues at most one READ, WRITE or BITMAP a cycle and
+alternates between the slots that want it. Seven learned slots keep both
+command buses busy at low occupancy, and an eighth would take the top past
+its cell limit.
 
-The operations' outcomes as seen at the ports are specified in the interface
-document, section Engine outcomes.
+Every operation reads the key's two buckets first and locks every bucket it
+reads. A learned insert sends its first READ of each bucket twice in
+consecutive cycles and uses the first answer that is not refused, so one
+refusal rarely costs a round trip. On a lock conflict the younger operation
+restarts from its first read and never waits, except that an operation that
+has posted a write is never restarted, so the other one restarts. A
+restarted operation keeps its age and waits for the answers of its earlier
+READs before it reads again. An operation whose READs on one side are
+refused 16 times in a row is dropped and counted.
+
+When both buckets are full the operation hands its key to the kick unit. The
+kick unit hashes the eight residents with the other table's seed, reads their
+alternate buckets, and if none has a free slot, hashes and reads the
+alternate buckets of their residents, all under locks. It executes the first
+path it finds from its far end. A moved resident's new copy is written with
+its hit bit from the READ, ORed with every hit on its old place that the
+snoop of the return chains reports from that READ on. The old place stays
+locked for a window of the pipeline depth after the new copy is written, and
+a hit on it in that window writes the new copy again with the hit bit set.
+
+A ring delete holds off learned misses of its key from its start until ten
+cycles after it ends, and completes only after the learned misses of its key
+that were queued before it have been cancelled. A seed write abandons every
+operation and the learn queue and issues CLEAR after a nine-cycle idle
+window. Answers and credit pulses of abandoned operations are dropped, and
+the credits return to the full depth when the walks end.
+
+The protocol of moves, locks and restarts is model-checked at small size
+(see Protocol models). The operations' outcomes as seen at the ports are
+specified in the interface document, section Engine outcomes.
 
 Clocks, resets and modes
 ------------------------
