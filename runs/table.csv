@@ -9,3 +9,9 @@ bank-place-2,hfc_bank,detailed placement,86.0,0.0,-10.6,0.099,,9168,,,,placement
 top-place-2,himachal_fc,detailed placement,-44.8,-13534.8,3.9,,,,,,,placement.rst
 top-synth-3,himachal_fc,synthesis,-149.3,,,,,9550,67461,12715,,himachal_fc_scan_chains.rst
 top-place-3,himachal_fc,global placement (scan stitch stopped),,,,,,,,,,himachal_fc_scan_chains.rst
+bank-route-1,hfc_bank,sign-off timing of the first routed layout (electrical failed),39.9,0.0,13.0,0,0,9378,23801,4452,,hfc_bank_routing.rst
+bank-route-2,hfc_bank,whole sign-off (ir failed),45.3,0.0,9.2,0,0,9379,23785,4452,,hfc_bank_routing.rst
+bank-cts-3,hfc_bank,clock tree,43.8,0.0,10.0,,,9313,,4452,,hfc_bank_routing.rst
+bank-grt-3,hfc_bank,global route,24.8,0.0,10.0,0,,9343,,4452,,hfc_bank_routing.rst
+bank-route-3,hfc_bank,detailed route and repair on extracted wires,46.6,0.0,13.2,0,0,9367,23926,4452,3121,hfc_bank_routing.rst
+bank-signoff-3,hfc_bank,whole sign-off (mutants failed),45.9,0.0,12.7,0,0,9367,23926,4452,3121,hfc_bank_routing.rst
