@@ -15,3 +15,7 @@ bank-cts-3,hfc_bank,clock tree,43.8,0.0,10.0,,,9313,,4452,,hfc_bank_routing.rst
 bank-grt-3,hfc_bank,global route,24.8,0.0,10.0,0,,9343,,4452,,hfc_bank_routing.rst
 bank-route-3,hfc_bank,detailed route and repair on extracted wires,46.6,0.0,13.2,0,0,9367,23926,4452,3121,hfc_bank_routing.rst
 bank-signoff-3,hfc_bank,whole sign-off (mutants failed),45.9,0.0,12.7,0,0,9367,23926,4452,3121,hfc_bank_routing.rst
+top-floorplan-4,himachal_fc,floorplan (stopped: channels of 13.21 um),,,,,,,,,,top_placement_fences.rst
+top-synth-4,himachal_fc,synthesis,-65.8,-8448.4,,,,6964,48982,9803,191,top_placement_fences.rst
+top-place-4,himachal_fc,detailed placement (engine unfenced),43.90,0.0,23.64,0.0996,,143601,,,947,top_placement_fences.rst
+top-place-5,himachal_fc,detailed placement (units fenced),36.13,0.0,-7.66,0.0980,,143759,,,1076,top_placement_fences.rst
