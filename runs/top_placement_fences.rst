@@ -3,8 +3,9 @@ Top placement with unit fences
 
 The top now places its units where the Himachal-FC design plan puts them
 (section Floorplan): the lookup port, the hash stage and the request
-crossbar at the west end of the band, the ring station and the ring end of the bridge in its
-middle, and the return crossbar, the merge and the engine at its east end.
+crossbar at the west end of the band, the ring station and the ring end of
+the bridge in its middle, and the return crossbar, the merge and the engine
+at its east end.
 The earlier top placement left the engine in the middle of the band, so that
 buckets crossed the band twice (risk R1 of the Himachal-FC design review).
 
