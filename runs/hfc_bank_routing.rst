@@ -75,9 +75,9 @@ the sign-off's, one corner per session.
      - 9,367
 
 TNS is 0 at every stage after the tree. Hold repair adds 1,201 buffers over
-all stages. About 700 stand right behind the input ports, whose early budget
-of 0 ps counts from the mean clock arrival, and about 350 on scan paths from
-one flop's QN to the next flop's SI. The routed partition has 23,926 cells (5.6% LVT, no SLVT) and a
+all stages. About 700 of them stand right behind the input ports, whose early
+budget of 0 ps counts from the mean clock arrival, and about 350 stand on scan
+paths from one flop's QN to the next flop's SI. The routed partition has 23,926 cells (5.6% LVT, no SLVT) and a
 utilization of 55.9% over the core.
 
 Clock tree
@@ -205,7 +205,9 @@ with the verdict SIGNOFF FAIL::
   figures: ... setup_slack_ns=0.045947 hold_slack_ns=0.012729 ... power_mw=16.576
 
 The mutants check judges the bench, which reaches the partition through the
-top. The record needed a run with ``--record``, which was then made.
+top, and stands in ``signoff/pending``. The record needed a run with
+``--record``, which wrote the figures above to ``runs/signoff.csv``. That run
+failed on mutants alone.
 
 .. list-table::
    :header-rows: 1
