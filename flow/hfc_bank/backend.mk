@@ -73,7 +73,8 @@ $(BANK_FINAL)/hfc_bank.lef: $(BANK)/views.sig
 	$(call layout,$(BANK_VIEW_ENV) CORNER=SS LIB_FILES='$(LIB_FILES_SS)',flow/hfc_bank/views.tcl,$(BANK_FINAL)/views_SS.log)
 	$(call layout,$(BANK_VIEW_ENV) CORNER=TT LIB_FILES='$(LIB_FILES_TT)',flow/hfc_bank/views.tcl,$(BANK_FINAL)/views_TT.log)
 	$(call layout,$(BANK_VIEW_ENV) CORNER=FF LIB_FILES='$(LIB_FILES_FF)',flow/hfc_bank/views.tcl,$(BANK_FINAL)/views_FF.log)
-views-bank: $(BANK_FINAL)/hfc_bank.lef
+$(filter %.lib,$(BANK_VIEWS)): $(BANK_FINAL)/hfc_bank.lef ;
+views-bank: $(BANK_VIEWS)
 
 # GDS: the routed DEF with the kit's cell layouts; the SRAM ships no layout
 # and stays an empty cell
