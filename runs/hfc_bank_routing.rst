@@ -204,6 +204,9 @@ with the verdict SIGNOFF FAIL::
         error run: runs/signoff.csv has no row for hfc_bank: run once with --record, and commit it
   figures: ... setup_slack_ns=0.045947 hold_slack_ns=0.012729 ... power_mw=16.576
 
+The timing checks alone (``make signoff-bank-timing``: slack, electrical and
+clocks) pass with the same setup and hold figures.
+
 The mutants check judges the bench, which reaches the partition through the
 top, and stands in ``signoff/pending``. The record needed a run with
 ``--record``, which wrote the figures above to ``runs/signoff.csv``. That run
