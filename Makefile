@@ -176,6 +176,8 @@ pictures: $(BANK)/place.odb $(TOP)/place.odb
 	  PICTURE=runs/hfc_bank_placed.png RESOLUTION=0.25 openroad -exit flow/common/picture.tcl > $(BUILD)/pictures/hfc_bank.log 2>&1
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK)/hfc_bank.lef' DEF=$(TOP)/place.def \
 	  PICTURE=runs/himachal_fc_placed.png RESOLUTION=0.27 openroad -exit flow/common/picture.tcl > $(BUILD)/pictures/himachal_fc.log 2>&1
+	# the small copy that the README shows
+	convert runs/himachal_fc_placed.png -resize 640x runs/himachal_fc_placed_small.png
 
 clean-flow:
 	rm -rf $(BANK) $(TOP)
