@@ -43,3 +43,10 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "the resets stay inactive while the chains shift, and the tester releases them only between patterns"
+
+# the mutant model loses the asynchronous assertion of a flop whose reset
+# passes through its mutant select, so the second stage fell a cycle late
+# and the core-reset runs failed with no mutant on
+[[mutants.keep]]
+module = "hfc_reset_sync"
+reason = "its asynchronous assertion is its function, which the mutant model does not simulate"
