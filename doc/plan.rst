@@ -350,8 +350,26 @@ before synthesis is:
 
 An outline of 119 x 129 um holds the SRAMs standing 84 um high along the far
 edge and a logic strip of 45 um along the pin edge, with two logic columns of
-about 26 um between the SRAM pairs. These figures are replaced by those of
-the first synthesis, recorded in the run records.
+about 26 um between the SRAM pairs.
+
+The first synthesis replaced these estimates. At the chosen buffer depth of
+9 the partition has 20,071 cells and 4,452 flops (8,495 um2, 10,060 um2 after
+the scan swap and placement repair). The floorplan sizes the core from that
+area and the SRAMs at 54%, which gives an outline of 125.71 x 133.92 um. The
+height is raised by whole row pairs until the SRAMs' M4 pins fall on the M4
+track grid. The routed partition has 23,926 cells at 55.9% utilization (see
+the run records).
+
+Top size
+~~~~~~~~
+
+The plan estimated 17,000 cells for the top's own logic. The first synthesis
+with the complete engine gave 48,982 cells and 9,803 flops, so the planned
+size of the top is corrected to about 49,000 cells. The engine holds most of
+them: seven insert slots and the ring slot, each with its key, action and
+bucket state, a learn queue of 16 flows of 144 bits, the kick unit's path and
+lock state, and two hash units. The top's logic fills a small part of the
+band, which is sized by its wires, so the die does not change.
 
 Band width
 ~~~~~~~~~~
@@ -396,18 +414,76 @@ Its busiest cut lies between bank columns, where every bus is present.
      - both
      - about 1,570
 
+The wire count changes along the band, because the chains grow and the
+bank valid lines end as they pass the bank columns. The cuts are numbered
+from the west end: cut 0 lies between the west-end units and bank column 0,
+cut *c* between columns *c* - 1 and *c*, and cut 4 between column 3 and the
+east-end units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - key, sideband, hashes
+     - bucket buses, bank valids
+     - chains
+     - credit, clearing
+     - westbound
+     - total
+   * - 0
+     - 154
+     - 24
+     - 0
+     - 0
+     - 0
+     - 178
+   * - 1
+     - 154
+     - 22
+     - 1,086
+     - 4
+     - 300
+     - 1,566
+   * - 2
+     - 154
+     - 20
+     - 1,086
+     - 8
+     - 300
+     - 1,568
+   * - 3
+     - 154
+     - 18
+     - 1,086
+     - 12
+     - 300
+     - 1,570
+   * - 4
+     - 154
+     - 0
+     - 1,086
+     - 16
+     - 300
+     - 1,556
+
 The band runs east to west, so its wires use the horizontal layers M4 (48 nm
 pitch) and M6 (64 nm pitch). At about 55% usable tracks that is about 20 wires
-per um, so the band needs about 78 um, and about 85 um with the clock trunk
-and power.
+per um, so the band needs about 78 um for its busiest cut, and about 85 um
+with the clock trunk and power.
 
 Die size
 ~~~~~~~~
 
-Four partitions of 119 um and five channels of 11 um give a width of 531 um.
-The height at 1.5 to 1 is 354 um: two rows of 129 um, the band of 85 um, and
-5.5 um between each row and the die edge. All channels are within the 12 um
-limit.
+With the plan's partition of 119 x 129 um, four partitions and five channels
+of 11 um give a width of 531 um, and the height at 1.5 to 1 is 354 um: two
+rows of 129 um, the band of 85 um and 5.5 um between each row and the die
+edge.
+
+With the synthesized partition of 125.71 x 133.92 um, the floorplan keeps the
+band at 85.32 um and edge gaps of 5.4 um, which gives a height of 363.96 um.
+The width at 1.5 to 1 is then 546.05 um, which leaves channels of 8.64 um
+between the partitions and at the east and west edges. All channels are
+within the 12 um limit.
 
 Clock tree
 ----------
