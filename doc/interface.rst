@@ -246,6 +246,11 @@ becomes ``(s >> 1) | ((s[0] ^ s[2] ^ s[3] ^ s[5]) << 15)``. Table A takes
 ``c(i, j)`` as the output of step ``10 * i + ((j + 5) mod 10)``. Because the
 matrix changes with the seed, a new seed changes which keys collide.
 
+The two hashes together map the key linearly onto 20 bits. For about 2% of
+seed pairs that map has rank 19 rather than 20, so some pairs of buckets
+can never hold the same key (SEED_A 0x0F0F with SEED_B 0xC3A5 is one such
+pair). Such a pair still works, with slightly fewer kick paths.
+
 Bank partition ports
 --------------------
 
