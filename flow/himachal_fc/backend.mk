@@ -1,0 +1,93 @@
+# top back end: clock trunk and trees, routing, fill, GDS and own checks
+
+TOP_FINAL := $(TOP)/final
+BANK_ROUTED := $(BANK)/final
+TOP_BACK_TOOLS := $(FLOW_TOOLS) flow/himachal_fc/corners.tcl flow/himachal_fc/scan_enable.tcl \
+  flow/common/parasitics.tcl constraints/himachal_fc_func.sdc $(TOP)/backend.settings
+
+# both timing corners in one session, each with the routed partition's view
+TOP_BACK_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(TOP) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' \
+  LIB_FILES_SLOW='$(LIB_FILES_SS) $(BANK_ROUTED)/hfc_bank_SS.lib' \
+  LIB_FILES_FAST='$(LIB_FILES_FF) $(BANK_ROUTED)/hfc_bank_FF.lib' \
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN)
+
+# stage settings
+TOP_HOLD_MARGIN ?= 10
+TOP_MAX_SKEW ?= 20
+TOP_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_R
+TOP_TRUNK_SPACING ?= 90
+TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_R
+TOP_DELAY_STEP ?= 20
+TOP_GRT_ADJUSTMENT ?= 0.25
+
+# the partition's register insertion delay at the slow corner, which the
+# top's registers are balanced to
+bank_insertion = $(shell awk -F'\t' '$$2 == "insertion_mean_ps" { print $$3 }' $(BANK_ROUTED)/clock_SS.tsv 2>/dev/null)
+
+TOP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) \
+  $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_GRT_ADJUSTMENT) $(bank_insertion)
+$(TOP)/backend.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: cts-top grt-top route-top eco-top final-top gds-top picture-top \
+  check-top-clock check-top-clock-fails flat-timing signoff-top-timing signoff-top
+
+# trunk, register trees, balance, timing repair at both corners
+$(TOP)/cts.sig: $(TOP)/place.odb $(BANK_ROUTED)/hfc_bank.lef $(TOP)/backend.settings FORCE
+	$(call stamp,$< flow/himachal_fc/cts.tcl $(BANK_ROUTED)/hfc_bank_SS.lib $(BANK_ROUTED)/hfc_bank_FF.lib $(TOP_BACK_TOOLS))
+$(TOP)/cts.odb: $(TOP)/cts.sig
+	@test -n "$(bank_insertion)" || { echo "no insertion delay in $(BANK_ROUTED)/clock_SS.tsv"; exit 1; }
+	$(call layout,$(TOP_BACK_ENV) CTS_MAX_SKEW=$(TOP_MAX_SKEW) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
+	  TRUNK_SPACING=$(TOP_TRUNK_SPACING) DELAY_BUFFER=$(TOP_DELAY_BUFFER) BANK_INSERTION=$(bank_insertion) DELAY_STEP=$(TOP_DELAY_STEP),\
+	  flow/himachal_fc/cts.tcl,$(TOP)/cts.log)
+cts-top: $(TOP)/cts.odb
+
+# global route and repair on its estimates
+$(TOP)/grt.sig: $(TOP)/cts.odb $(TOP)/backend.settings FORCE
+	$(call stamp,$< flow/himachal_fc/grt.tcl $(TOP_BACK_TOOLS))
+$(TOP)/grt.odb: $(TOP)/grt.sig
+	$(call layout,$(TOP_BACK_ENV) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT),flow/himachal_fc/grt.tcl,$(TOP)/grt.log)
+grt-top: $(TOP)/grt.odb
+
+# detailed route
+$(TOP)/route.sig: $(TOP)/grt.odb $(TOP)/backend.settings FORCE
+	$(call stamp,$< flow/himachal_fc/drt.tcl $(TOP_BACK_TOOLS))
+$(TOP)/route.odb: $(TOP)/route.sig
+	$(call layout,$(TOP_BACK_ENV),flow/himachal_fc/drt.tcl,$(TOP)/drt.log)
+route-top: $(TOP)/route.odb
+
+# timing repair on the extracted routed layout
+$(TOP)/eco.sig: $(TOP)/route.odb $(TOP)/backend.settings FORCE
+	$(call stamp,$< flow/himachal_fc/eco.tcl $(TOP_BACK_TOOLS))
+$(TOP)/eco.odb: $(TOP)/eco.sig
+	$(call layout,$(TOP_BACK_ENV),flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
+eco-top: $(TOP)/eco.odb
+
+# fill, final database, DEF and netlist
+$(TOP)/final.sig: $(TOP)/eco.odb $(TOP)/backend.settings FORCE
+	$(call stamp,$< flow/himachal_fc/final.tcl $(TOP_BACK_TOOLS))
+$(TOP)/final.odb: $(TOP)/final.sig
+	$(call layout,$(TOP_BACK_ENV),flow/himachal_fc/final.tcl,$(TOP)/final.log)
+final-top: $(TOP)/final.odb
+
+# GDS: the routed DEF with the kit's cell layouts and the routed partition's
+# GDS; the SRAM ships no layout and stays an empty cell
+TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+  $(BANK_ROUTED)/hfc_bank.gds
+$(TOP_FINAL)/himachal_fc.gds: $(TOP)/final.odb $(BANK_ROUTED)/hfc_bank.gds scripts/def_to_gds.py
+	mkdir -p $(TOP_FINAL)
+	python3 scripts/def_to_gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef,--lef $(lef)) \
+	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) \
+	  --allow-empty 'fakeram_.*' --top himachal_fc --out $@ > $(TOP_FINAL)/gds.log 2>&1 \
+	  || { cat $(TOP_FINAL)/gds.log; exit 1; }
+gds-top: $(TOP_FINAL)/himachal_fc.gds
+
+# picture of the routed top, drawn by the open tools
+picture-top: $(TOP)/final.odb
+	mkdir -p $(BUILD)/pictures
+	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' DEF=$(TOP)/final.def \
+	  PICTURE=runs/himachal_fc_routed.png RESOLUTION=0.27 openroad -exit flow/common/picture.tcl \
+	  > $(BUILD)/pictures/himachal_fc_routed.log 2>&1
