@@ -212,6 +212,16 @@ top, and stands in ``signoff/pending``. The record needed a run with
 ``--record``, which wrote the figures above to ``runs/signoff.csv``. That run
 failed on mutants alone.
 
+A last whole run, on the same layout, left mutants open and failed the record
+on two figures of the bench, which had changed how it measures in the
+meantime::
+
+  fail bench_cycles: 43628, recorded as 41329 (within 827)
+  fail bench_insert_interval_cycles: 28.8, recorded as 24.8 (within 0.496)
+
+Every layout figure stayed within 2% of the record. The two figures stand in
+``signoff/pending`` until the bench is settled and recorded again.
+
 .. list-table::
    :header-rows: 1
 
