@@ -509,7 +509,10 @@ with the supply fed at bump points, each rail on a 100 um grid. Each SRAM is
 taken at 2.0 mW, which is an estimate on an abstract model. Sign-off adds a
 per-macro figure to the Liberty power, so the partition's configuration adds
 to each SRAM the part of 2.0 mW that its gated Liberty power does not reach in
-the workload. That figure is derived from the first power run.
+the workload. In the first sign-off power run of the routed partition (bank
+0 in the workload run, typical corner) the four SRAMs drew 5.172 mW of
+Liberty power, or 1.293 mW each, so 0.707 mW is added to each SRAM. Both
+figures are estimates on the SRAM's abstract model.
 
 Timing budgets
 --------------

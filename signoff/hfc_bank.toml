@@ -44,3 +44,8 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
+
+# each SRAM's gated Liberty power in the workload is 1.293 mW (5.172 mW for
+# the four of bank 0), so 0.707 mW is added to bring each to 2.0 mW
+[power]
+macro_mw.fakeram_256x128 = 0.707
