@@ -91,3 +91,54 @@ picture-top: $(TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' DEF=$(TOP)/final.def \
 	  PICTURE=runs/himachal_fc_routed.png RESOLUTION=0.27 openroad -exit flow/common/picture.tcl \
 	  > $(BUILD)/pictures/himachal_fc_routed.log 2>&1
+
+# own checks
+# insertion delay, skew and balance of the top's clocks at each corner, with
+# every port register within 30 ps of their mean
+TOP_CLOCK_LIBS = $(LIB_FILES_$(1)) $(BANK_ROUTED)/hfc_bank_$(1).lib
+top_clock_report = $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' \
+  LIB_FILES='$(call TOP_CLOCK_LIBS,$(1))' DEF=$(2) SPEF=$(3) SDC=constraints/himachal_fc_func.sdc \
+  CORNER=$(1) REPORT=$(4) BANK_CLOCK=$(5) PORT_WINDOW=30 \
+  openroad -exit -no_init scripts/top_clock_report.tcl > $(4:.tsv=.log) 2>&1 || { tail -5 $(4:.tsv=.log); exit 1; }
+check-top-clock: $(TOP)/final.odb
+	mkdir -p $(TOP_FINAL)
+	$(foreach corner,SS TT FF,$(call top_clock_report,$(corner),$(TOP)/final.def,$(TOP)/eco.spef,$(TOP_FINAL)/clock_$(corner).tsv,$(BANK_ROUTED)/clock_$(corner).tsv);)
+	@cat $(foreach corner,SS TT FF,$(TOP_FINAL)/clock_$(corner).tsv)
+
+# the same report with a partition figure that cannot be read must fail
+check-top-clock-fails: $(TOP)/final.odb
+	mkdir -p $(TOP)/bad
+	grep -v insertion_mean_ps $(BANK_ROUTED)/clock_SS.tsv > $(TOP)/bad/bank_clock_SS.tsv
+	@if $(call top_clock_report,SS,$(TOP)/final.def,$(TOP)/eco.spef,$(TOP)/bad/clock_SS.tsv,$(TOP)/bad/bank_clock_SS.tsv); then \
+	  echo "the report passed without the partition's insertion delay"; exit 1; \
+	else echo "the report failed without the partition's insertion delay, as it must"; fi
+
+# flat timing of both levels with extracted parasitics, both modes at the
+# slow and the fast corner, and the table of each bank's paths
+TOP_FLAT := $(TOP)/flat
+flat_env = $(LAYOUT_ENV) LIB_FILES='$(LIB_FILES_$(2))' MODE=$(1) CORNER=$(2) THREADS=8 \
+  BANK_NETLIST=$(BANK)/final.v TOP_NETLIST=$(TOP)/final.v \
+  BANK_SPEF=$(BANK_ROUTED)/hfc_bank_$(2).spef TOP_SPEF=$(TOP)/eco.spef REPORT=$(TOP_FLAT)/$(1)_$(2).tsv
+flat-timing: $(TOP)/final.odb $(BANK)/final.odb
+	mkdir -p $(TOP_FLAT)
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  $(call layout,$(call flat_env,$(mode),$(corner)),scripts/flat_timing.tcl,$(TOP_FLAT)/$(mode)_$(corner).log);))
+	python3 scripts/bank_slack_table.py $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_FLAT)/$(mode)_$(corner).tsv)) \
+	  --out runs/himachal_fc_bank_slack.rst
+
+# a report with one bank's figures left out must fail the table
+flat-timing-fails: $(TOP_FLAT)/func_SS.tsv
+	mkdir -p $(TOP)/bad
+	grep -v u_bank5 $(TOP_FLAT)/func_SS.tsv > $(TOP)/bad/func_SS.tsv
+	@if python3 scripts/bank_slack_table.py $(TOP)/bad/func_SS.tsv $(foreach report,func_FF shift_SS shift_FF,$(TOP_FLAT)/$(report).tsv) \
+	  --out $(TOP)/bad/bank_slack.rst; then \
+	  echo "the table passed without bank 5"; exit 1; \
+	else echo "the table failed without bank 5, as it must"; fi
+
+# sign-off: timing alone while working, and the whole run; the partition
+# goes first, since the top reads its views and GDS
+signoff-top-timing: $(TOP_FINAL)/himachal_fc.gds
+	signoff run -j 8 signoff/himachal_fc.toml --only slack,electrical,clocks --out $(BUILD)/signoff-top-timing
+
+signoff-top: signoff-bank $(TOP_FINAL)/himachal_fc.gds check-top-clock
+	signoff run -j 8 signoff/himachal_fc.toml --out $(BUILD)/signoff-top

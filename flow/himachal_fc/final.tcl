@@ -1,0 +1,16 @@
+source flow/himachal_fc/corners.tcl
+read_db $::env(RESULTS_DIR)/eco.odb
+
+# fill every free site; decap cells are left out, since their metal can
+# break spacing to the routed wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+report_design_area
+report_cell_usage
+
+write_db $::env(RESULTS_DIR)/final.odb
+write_def $::env(RESULTS_DIR)/final.def
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} \
+  $::env(RESULTS_DIR)/final.v
