@@ -6,7 +6,8 @@ bank_views = "build/hfc_bank/final"
 
 [files]
 synth = "build/himachal_fc/synth.v"
-def = "build/himachal_fc/place.def"
+def = "build/himachal_fc/final.def"
+gds = "build/himachal_fc/final/himachal_fc.gds"
 
 [[mode]]
 name = "func"
@@ -50,3 +51,41 @@ reason = "the resets stay inactive while the chains shift, and the tester releas
 [[mutants.keep]]
 module = "hfc_reset_sync"
 reason = "its asynchronous assertion is its function, which the mutant model does not simulate"
+
+# bumps in a checkerboard of 50 um, so that each rail has its own 100 um
+# grid, each fed at three points along the M9 strap under its pad
+[power]
+sources.VDD = [
+  ["M9", 29.2, 18], ["M9", 29.2, 25], ["M9", 29.2, 32], ["M9", 29.2, 118],
+  ["M9", 29.2, 125], ["M9", 29.2, 132], ["M9", 29.2, 218], ["M9", 29.2, 225],
+  ["M9", 29.2, 232], ["M9", 29.2, 318], ["M9", 29.2, 325], ["M9", 29.2, 332],
+  ["M9", 115.6, 18], ["M9", 115.6, 25], ["M9", 115.6, 32], ["M9", 115.6, 118],
+  ["M9", 115.6, 125], ["M9", 115.6, 132], ["M9", 115.6, 218], ["M9", 115.6, 225],
+  ["M9", 115.6, 232], ["M9", 115.6, 318], ["M9", 115.6, 325], ["M9", 115.6, 332],
+  ["M9", 223.6, 18], ["M9", 223.6, 25], ["M9", 223.6, 32], ["M9", 223.6, 118],
+  ["M9", 223.6, 125], ["M9", 223.6, 132], ["M9", 223.6, 218], ["M9", 223.6, 225],
+  ["M9", 223.6, 232], ["M9", 223.6, 318], ["M9", 223.6, 325], ["M9", 223.6, 332],
+  ["M9", 331.6, 18], ["M9", 331.6, 25], ["M9", 331.6, 32], ["M9", 331.6, 118],
+  ["M9", 331.6, 125], ["M9", 331.6, 132], ["M9", 331.6, 218], ["M9", 331.6, 225],
+  ["M9", 331.6, 232], ["M9", 331.6, 318], ["M9", 331.6, 325], ["M9", 331.6, 332],
+  ["M9", 418.0, 18], ["M9", 418.0, 25], ["M9", 418.0, 32], ["M9", 418.0, 118],
+  ["M9", 418.0, 125], ["M9", 418.0, 132], ["M9", 418.0, 218], ["M9", 418.0, 225],
+  ["M9", 418.0, 232], ["M9", 418.0, 318], ["M9", 418.0, 325], ["M9", 418.0, 332],
+  ["M9", 526.0, 18], ["M9", 526.0, 25], ["M9", 526.0, 32], ["M9", 526.0, 118],
+  ["M9", 526.0, 125], ["M9", 526.0, 132], ["M9", 526.0, 218], ["M9", 526.0, 225],
+  ["M9", 526.0, 232], ["M9", 526.0, 318], ["M9", 526.0, 325], ["M9", 526.0, 332],
+]
+sources.VSS = [
+  ["M9", 69.8, 68], ["M9", 69.8, 75], ["M9", 69.8, 82], ["M9", 69.8, 168],
+  ["M9", 69.8, 175], ["M9", 69.8, 182], ["M9", 69.8, 268], ["M9", 69.8, 275],
+  ["M9", 69.8, 282], ["M9", 177.8, 68], ["M9", 177.8, 75], ["M9", 177.8, 82],
+  ["M9", 177.8, 168], ["M9", 177.8, 175], ["M9", 177.8, 182], ["M9", 177.8, 268],
+  ["M9", 177.8, 275], ["M9", 177.8, 282], ["M9", 264.2, 68], ["M9", 264.2, 75],
+  ["M9", 264.2, 82], ["M9", 264.2, 168], ["M9", 264.2, 175], ["M9", 264.2, 182],
+  ["M9", 264.2, 268], ["M9", 264.2, 275], ["M9", 264.2, 282], ["M9", 372.2, 68],
+  ["M9", 372.2, 75], ["M9", 372.2, 82], ["M9", 372.2, 168], ["M9", 372.2, 175],
+  ["M9", 372.2, 182], ["M9", 372.2, 268], ["M9", 372.2, 275], ["M9", 372.2, 282],
+  ["M9", 480.2, 68], ["M9", 480.2, 75], ["M9", 480.2, 82], ["M9", 480.2, 168],
+  ["M9", 480.2, 175], ["M9", 480.2, 182], ["M9", 480.2, 268], ["M9", 480.2, 275],
+  ["M9", 480.2, 282],
+]

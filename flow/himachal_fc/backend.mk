@@ -19,13 +19,15 @@ TOP_TRUNK_SPACING ?= 90
 TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_R
 TOP_DELAY_STEP ?= 20
 TOP_GRT_ADJUSTMENT ?= 0.25
+TOP_GRT_REPAIR ?= 0
+TOP_ECO ?= 1
 
 # the partition's register insertion delay at the slow corner, which the
 # top's registers are balanced to
 bank_insertion = $(shell awk -F'\t' '$$2 == "insertion_mean_ps" { print $$3 }' $(BANK_ROUTED)/clock_SS.tsv 2>/dev/null)
 
 TOP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) \
-  $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_GRT_ADJUSTMENT) $(bank_insertion)
+  $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(bank_insertion)
 $(TOP)/backend.settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(TOP_SETTINGS)' > $@.new
@@ -48,7 +50,7 @@ cts-top: $(TOP)/cts.odb
 $(TOP)/grt.sig: $(TOP)/cts.odb $(TOP)/backend.settings FORCE
 	$(call stamp,$< flow/himachal_fc/grt.tcl $(TOP_BACK_TOOLS))
 $(TOP)/grt.odb: $(TOP)/grt.sig
-	$(call layout,$(TOP_BACK_ENV) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT),flow/himachal_fc/grt.tcl,$(TOP)/grt.log)
+	$(call layout,$(TOP_BACK_ENV) GRT_ADJUSTMENT=$(TOP_GRT_ADJUSTMENT) GRT_REPAIR=$(TOP_GRT_REPAIR),flow/himachal_fc/grt.tcl,$(TOP)/grt.log)
 grt-top: $(TOP)/grt.odb
 
 # detailed route
@@ -65,11 +67,13 @@ $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call layout,$(TOP_BACK_ENV),flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
 eco-top: $(TOP)/eco.odb
 
-# fill, final database, DEF and netlist
-$(TOP)/final.sig: $(TOP)/eco.odb $(TOP)/backend.settings FORCE
+# fill, final database, DEF, netlist and parasitics, from the repaired
+# layout or, with TOP_ECO=0, straight from detailed routing
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),eco,route)
+$(TOP)/final.sig: $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP)/backend.settings FORCE
 	$(call stamp,$< flow/himachal_fc/final.tcl $(TOP_BACK_TOOLS))
 $(TOP)/final.odb: $(TOP)/final.sig
-	$(call layout,$(TOP_BACK_ENV),flow/himachal_fc/final.tcl,$(TOP)/final.log)
+	$(call layout,$(TOP_BACK_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE),flow/himachal_fc/final.tcl,$(TOP)/final.log)
 final-top: $(TOP)/final.odb
 
 # GDS: the routed DEF with the kit's cell layouts and the routed partition's
@@ -79,8 +83,8 @@ TOP_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)
 $(TOP_FINAL)/himachal_fc.gds: $(TOP)/final.odb $(BANK_ROUTED)/hfc_bank.gds scripts/def_to_gds.py
 	mkdir -p $(TOP_FINAL)
 	python3 scripts/def_to_gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef,--lef $(lef)) \
-	  $(foreach gds,$(TOP_CELL_GDS),--gds $(gds)) \
+	  $(foreach lef,$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) $(abspath $(BANK_ROUTED)/hfc_bank.lef),--lef $(lef)) \
+	  $(foreach gds,$(abspath $(TOP_CELL_GDS)),--gds $(gds)) \
 	  --allow-empty 'fakeram_.*' --top himachal_fc --out $@ > $(TOP_FINAL)/gds.log 2>&1 \
 	  || { cat $(TOP_FINAL)/gds.log; exit 1; }
 gds-top: $(TOP_FINAL)/himachal_fc.gds
@@ -102,14 +106,14 @@ top_clock_report = $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/h
   openroad -exit -no_init scripts/top_clock_report.tcl > $(4:.tsv=.log) 2>&1 || { tail -5 $(4:.tsv=.log); exit 1; }
 check-top-clock: $(TOP)/final.odb
 	mkdir -p $(TOP_FINAL)
-	$(foreach corner,SS TT FF,$(call top_clock_report,$(corner),$(TOP)/final.def,$(TOP)/eco.spef,$(TOP_FINAL)/clock_$(corner).tsv,$(BANK_ROUTED)/clock_$(corner).tsv);)
+	$(foreach corner,SS TT FF,$(call top_clock_report,$(corner),$(TOP)/final.def,$(TOP)/final.spef,$(TOP_FINAL)/clock_$(corner).tsv,$(BANK_ROUTED)/clock_$(corner).tsv);)
 	@cat $(foreach corner,SS TT FF,$(TOP_FINAL)/clock_$(corner).tsv)
 
 # the same report with a partition figure that cannot be read must fail
 check-top-clock-fails: $(TOP)/final.odb
 	mkdir -p $(TOP)/bad
 	grep -v insertion_mean_ps $(BANK_ROUTED)/clock_SS.tsv > $(TOP)/bad/bank_clock_SS.tsv
-	@if $(call top_clock_report,SS,$(TOP)/final.def,$(TOP)/eco.spef,$(TOP)/bad/clock_SS.tsv,$(TOP)/bad/bank_clock_SS.tsv); then \
+	@if $(call top_clock_report,SS,$(TOP)/final.def,$(TOP)/final.spef,$(TOP)/bad/clock_SS.tsv,$(TOP)/bad/bank_clock_SS.tsv); then \
 	  echo "the report passed without the partition's insertion delay"; exit 1; \
 	else echo "the report failed without the partition's insertion delay, as it must"; fi
 
@@ -118,7 +122,7 @@ check-top-clock-fails: $(TOP)/final.odb
 TOP_FLAT := $(TOP)/flat
 flat_env = $(LAYOUT_ENV) LIB_FILES='$(LIB_FILES_$(2))' MODE=$(1) CORNER=$(2) THREADS=8 \
   BANK_NETLIST=$(BANK)/final.v TOP_NETLIST=$(TOP)/final.v \
-  BANK_SPEF=$(BANK_ROUTED)/hfc_bank_$(2).spef TOP_SPEF=$(TOP)/eco.spef REPORT=$(TOP_FLAT)/$(1)_$(2).tsv
+  BANK_SPEF=$(BANK_ROUTED)/hfc_bank_$(2).spef TOP_SPEF=$(TOP)/final.spef REPORT=$(TOP_FLAT)/$(1)_$(2).tsv
 flat-timing: $(TOP)/final.odb $(BANK)/final.odb
 	mkdir -p $(TOP_FLAT)
 	$(foreach mode,func shift,$(foreach corner,SS FF,\

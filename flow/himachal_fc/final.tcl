@@ -1,5 +1,5 @@
 source flow/himachal_fc/corners.tcl
-read_db $::env(RESULTS_DIR)/eco.odb
+read_db $::env(RESULTS_DIR)/$::env(FINAL_SOURCE).odb
 
 # fill every free site; decap cells are left out, since their metal can
 # break spacing to the routed wires
@@ -14,3 +14,8 @@ write_db $::env(RESULTS_DIR)/final.odb
 write_def $::env(RESULTS_DIR)/final.def
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} \
   $::env(RESULTS_DIR)/final.v
+
+# parasitics of the final layout for the own reports; the database and the
+# DEF are written first, since extraction drops the router's patches
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
