@@ -1,6 +1,12 @@
 source flow/himachal_fc/corners.tcl
 read_db $::env(RESULTS_DIR)/$::env(FINAL_SOURCE).odb
 
+# the pin rows' placement blockages served placement alone; a DEF reader
+# refuses a blockage that is both soft and partial
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # fill every free site; decap cells are left out, since their metal can
 # break spacing to the routed wires
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
