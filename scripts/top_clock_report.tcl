@@ -1,6 +1,21 @@
 # insertion delay, skew and balance of the top's clocks at one corner, as
 # tab-separated figures; stops with an error where a figure cannot be read,
 # and exits 1 where a port register lies outside the window around the mean
+
+# the partition's own register insertion delay at this corner
+set partition_insertion {}
+set source [open $::env(BANK_CLOCK)]
+foreach line [split [read $source] \n] {
+  lassign [split $line \t] corner name value
+  if {$name eq "insertion_mean_ps"} {
+    set partition_insertion $value
+  }
+}
+close $source
+if {![string is double -strict $partition_insertion]} {
+  error "clock report: no insertion delay in $::env(BANK_CLOCK)"
+}
+
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
@@ -44,20 +59,6 @@ proc register_pins {clock} {
     }
   }
   return $pins
-}
-
-# the partition's own register insertion delay at this corner
-set partition_insertion {}
-set source [open $::env(BANK_CLOCK)]
-foreach line [split [read $source] \n] {
-  lassign [split $line \t] corner name value
-  if {$name eq "insertion_mean_ps"} {
-    set partition_insertion $value
-  }
-}
-close $source
-if {![string is double -strict $partition_insertion]} {
-  error "clock report: no insertion delay in $::env(BANK_CLOCK)"
 }
 
 set figures {}

@@ -100,10 +100,11 @@ picture-top: $(TOP)/final.odb
 # insertion delay, skew and balance of the top's clocks at each corner, with
 # every port register within 30 ps of their mean
 TOP_CLOCK_LIBS = $(LIB_FILES_$(1)) $(BANK_ROUTED)/hfc_bank_$(1).lib
-top_clock_report = $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' \
+top_clock_run = $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' \
   LIB_FILES='$(call TOP_CLOCK_LIBS,$(1))' DEF=$(2) SPEF=$(3) SDC=constraints/himachal_fc_func.sdc \
   CORNER=$(1) REPORT=$(4) BANK_CLOCK=$(5) PORT_WINDOW=30 \
-  openroad -exit -no_init scripts/top_clock_report.tcl > $(4:.tsv=.log) 2>&1 || { tail -5 $(4:.tsv=.log); exit 1; }
+  openroad -exit -no_init scripts/top_clock_report.tcl > $(4:.tsv=.log) 2>&1
+top_clock_report = $(call top_clock_run,$(1),$(2),$(3),$(4),$(5)) || { tail -5 $(4:.tsv=.log); exit 1; }
 check-top-clock: $(TOP)/final.odb
 	mkdir -p $(TOP_FINAL)
 	$(foreach corner,SS TT FF,$(call top_clock_report,$(corner),$(TOP)/final.def,$(TOP)/final.spef,$(TOP_FINAL)/clock_$(corner).tsv,$(BANK_ROUTED)/clock_$(corner).tsv);)
@@ -113,7 +114,7 @@ check-top-clock: $(TOP)/final.odb
 check-top-clock-fails: $(TOP)/final.odb
 	mkdir -p $(TOP)/bad
 	grep -v insertion_mean_ps $(BANK_ROUTED)/clock_SS.tsv > $(TOP)/bad/bank_clock_SS.tsv
-	@if $(call top_clock_report,SS,$(TOP)/final.def,$(TOP)/final.spef,$(TOP)/bad/clock_SS.tsv,$(TOP)/bad/bank_clock_SS.tsv); then \
+	@if $(call top_clock_run,SS,$(TOP)/final.def,$(TOP)/final.spef,$(TOP)/bad/clock_SS.tsv,$(TOP)/bad/bank_clock_SS.tsv); then \
 	  echo "the report passed without the partition's insertion delay"; exit 1; \
 	else echo "the report failed without the partition's insertion delay, as it must"; fi
 
