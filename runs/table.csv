@@ -19,3 +19,11 @@ top-floorplan-4,himachal_fc,floorplan (stopped: channels of 13.21 um),,,,,,,,,,t
 top-synth-4,himachal_fc,synthesis,-65.8,-8448.4,,,,6964,48982,9803,191,top_placement_fences.rst
 top-place-4,himachal_fc,detailed placement (engine unfenced),43.90,0.0,23.64,0.0996,,143601,,,947,top_placement_fences.rst
 top-place-5,himachal_fc,detailed placement (units fenced),36.13,0.0,-7.66,0.0980,,143759,,,1076,top_placement_fences.rst
+top-grt-5,himachal_fc,global route (stopped: 4009 nets across a cut of 3884 tracks),,,,,,,,,,himachal_fc_routing.rst
+top-route-5,himachal_fc,detailed route (stopped at 34238 violations; east fence 75% full),,,,,,,,,,himachal_fc_routing.rst
+top-place-6,himachal_fc,detailed placement (bucket chains; east fence 60%; pin rows 40%),31.18,0.0,-7.78,,,143607,,9803,,himachal_fc_routing.rst
+top-cts-6,himachal_fc,clock trunk and trees after repair,0.01,0.0,9.06,,,143752,,9803,,himachal_fc_routing.rst
+top-grt-6,himachal_fc,global route without repair,-191.27,-47706.8,2.52,1380,,143752,,9803,,himachal_fc_routing.rst
+top-route-6,himachal_fc,detailed route extracted,-139.35,-22033.0,7.38,,0,143752,,9803,,himachal_fc_routing.rst
+top-eco-6,himachal_fc,repair on extracted wires and route again,-97.83,-6650.8,14.27,,0,144550,70107,9803,19139,himachal_fc_routing.rst
+top-flat-6,himachal_fc,flat timing of both levels (func SS),-96.79,,-5.48,,,,,,,himachal_fc_routing.rst

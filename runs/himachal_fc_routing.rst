@@ -1,0 +1,315 @@
+Top back end
+============
+
+The top ``himachal_fc`` is taken from its fenced placement to a routed and
+filled layout, its GDS and its own clock and timing reports by the
+``flow/himachal_fc/backend.mk`` targets ``cts-top``, ``grt-top``,
+``route-top``, ``eco-top``, ``final-top`` and ``gds-top``. The eight banks
+are the routed partition's views from ``build/hfc_bank/final`` (LEF, Liberty
+at SS and FF, GDS). Setup is repaired at SS and hold at SS and FF in one
+session, with 10 ps of hold margin. From placement to GDS the stages take
+about 12 minutes on 8 threads, most of it in the two detailed routes.
+
+Stages
+------
+
+Slacks are the layout tool's, on placed wires up to the clock tree, on global
+routes after it and on extracted wires after detailed routing. Hold is the
+worse of SS and FF. The run is the one that ``make gds-top`` makes from the
+committed scripts (``2706a91`` with the final DEF fix of the next commit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+   * - placement, ideal clocks
+     - +31.2
+     - 0
+     - -7.8
+     -
+     -
+   * - clock tree, before repair
+     - -28.5
+     -
+     - -99.6
+     -
+     -
+   * - clock tree, after repair
+     - +0.0
+     - 0
+     - +9.1
+     -
+     -
+   * - global route, no repair
+     - -191.3
+     - -47,707
+     - +2.5
+     - 1,380 tracks over the adjusted capacity, none over the real one
+     -
+   * - detailed route, extracted
+     - -139.4
+     - -22,033
+     - +7.4
+     -
+     - 0
+   * - repair on extracted wires, routed again
+     - -97.8
+     - -6,651
+     - +14.3
+     -
+     - 0
+
+The routed top holds 144,550 um2 of cells and macros (73% of the rows).
+Repair on the extracted layout added 4,096 buffers for slew and wire length,
+3,453 for setup and 554 for hold, and its estimate ended at -0.2 ps, but the
+new buffers' own wires gave back about 98 ps once routed and extracted.
+
+Clock
+-----
+
+``clk`` enters on the west edge. A trunk of 12 ``BUFx12f`` runs along the
+middle of the band: three buffers to the middle of the band, one split to the
+middle of each half through a repeater, and one tap at x = 70.14, 204.49,
+338.84 and 473.20 um, each under the clock pins of the two banks of its
+column. The tree builder makes the top's own register tree from the same
+port, with the banks' clock pins taken off the net while it runs. Delay
+buffers then go ahead of the earlier side until both sides arrive within
+half a buffer of each other at SS. The partition side is the trunk's arrival
+at the bank pins plus the partition's register insertion delay of 221.78 ps
+at SS, which its routed clock report gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, placed wires
+     - value
+   * - top register tree of ``clk``
+     - 397 buffers, 457.7 to 462.1 ps, skew 4.4 ps, slew 36.9 ps at most
+   * - ``ring_clk`` tree
+     - 13 buffers, 220.8 to 221.6 ps, skew 0.8 ps
+   * - trunk arrival at the bank pins
+     - about 398 ps
+   * - balance before, top against partition registers
+     - 526.6 against 628.6 ps
+   * - balance after one delay buffer
+     - 587.7 against 620.2 ps
+
+One ``BUFx4`` at the port adds 61 ps, because it drives the wire to the
+tree's root, so the remaining 32.5 ps lie just inside half a step. A smaller
+delay cell at the root would balance more finely.
+
+The routed figures come from ``make check-top-clock``
+(``scripts/top_clock_report.tcl``), each the mean of early and late arrival
+on the final layout's extracted wires. The partition's registers are its pin
+arrival plus its own insertion delay at that corner (221.8, 157.9 and
+122.0 ps). The port registers are the 167 registers on the paths of the
+lookup, result and scan ports, which sign-off's clocks check holds within
+30 ps of their mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top registers (ps)
+     - skew (ps)
+     - ``ring_clk`` (ps)
+     - bank pins (ps)
+     - partition registers (ps)
+     - top minus partition (ps)
+     - port registers from their mean (ps)
+   * - SS
+     - 502.6
+     - 25.0
+     - 195.4
+     - 267.6 to 280.7
+     - 494.9
+     - +7.7
+     - 13.3
+   * - TT
+     - 368.6
+     - 27.4
+     - 143.5
+     - 187.9 to 197.5
+     - 349.6
+     - +19.0
+     - 13.4
+   * - FF
+     - 291.2
+     - 29.0
+     - 113.0
+     - 143.4 to 150.6
+     - 267.9
+     - +23.2
+     - 12.5
+
+The report fails when a figure cannot be read, and ``make
+check-top-clock-fails`` shows it failing on a partition report without its
+insertion delay.
+
+Flat timing
+-----------
+
+``make flat-timing`` (``scripts/flat_timing.tcl``) links the top's final
+netlist with the partition's, reads the top's extracted parasitics and the
+partition's once for each of the eight instances (``read_spef -path``), and
+times both modes at SS and FF, one session each. Each bank's request paths
+end at its input registers and its return paths start at its output
+registers; both are found through the bank's ``req_*`` and ``rsp_*`` pins.
+``scripts/bank_slack_table.py`` gathers them into
+``runs/himachal_fc_bank_slack.rst`` and fails when a figure is missing
+(``make flat-timing-fails`` leaves out bank 5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - func, SS
+     - request setup (ps)
+     - return setup (ps)
+   * - banks 0 and 4, west column
+     - -68.5, -40.6
+     - -91.4, -96.8
+   * - banks 1 and 5
+     - +31.7, +37.9
+     - +75.2, +111.0
+   * - banks 2 and 6
+     - +56.3, +24.4
+     - +260.9, +249.7
+   * - banks 3 and 7, east column
+     - -79.2, -62.0
+     - +8.8, +79.3
+
+The whole design reads -96.8 ps of setup in func at SS and +104.3 ps at FF,
+and the shift mode meets setup by 509 ps. Hold meets on every bank path,
+by 23.8 ps at least (bank 4's request paths at FF). The only hold misses are
+three ``result_action`` outputs at SS, by up to 5.5 ps, whose budget counts
+from the mean arrival of all registers, the banks' included, when timed
+flat. The return misses are the bucket chains from the west column to the
+return crossbar's registers at the east end (``chain_b_bucket[437]``). The
+request misses lie at the two end columns, which the key bus from the west
+end and the engine's commands from the east end reach last (bank 3's
+``key_q[9]``); only flat timing sees them.
+
+Problems and fixes
+------------------
+
+Fences and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first tree had 5,680 buffers for 9,584 registers, 4,796 of them driving
+one register each, with 558 mm of clock wire::
+
+  [INFO CTS-0901]  Latency 507.6 - 616.9 ps, skew 109.3 ps, largest slew at a register 180.7 ps, wire 558189 um
+
+The engine's fence was exclusive, so the tree's leaves stood at x = 432 um,
+just west of it, and drove registers up to 110 um away (240 ps of slew at
+SS). An inclusive fence still left them at its edge (slew 234 ps). The
+fences now end with placement: the clock stage removes them, and the tree
+has 397 buffers with 4.4 ps of skew and 37 ps of slew at most.
+
+Wires across the band
+~~~~~~~~~~~~~~~~~~~~~
+
+The first global route stopped::
+
+  [WARNING GRT-1285] 4009 nets must cross the edge of the area from (0.0, 0.0) to (402.4, 364.0) um, but at these settings the router counts 3884 tracks across it
+  [ERROR GRT-0116] Global routing finished with congestion.
+
+The global route stage counts the nets across each cut of the band, from the
+west end (cut 0, beside bank column 0) to the east end (cut 4, east of
+column 3). The return crossbar joins the four banks of a table with one OR4
+a bit, and the fence took these gates to the east end, so every bank's 512
+bucket bits crossed the band. Freeing the logic behind the partitions'
+outputs let the placer move the OR4s west, and splitting each of the 1,084
+OR4s into three OR2s in bank order lets each link stand beside its column,
+as the plan's bucket chains do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets across the cut
+     - cut 0
+     - cut 1
+     - cut 2
+     - cut 3
+     - cut 4
+   * - plan, bus wires
+     - 178
+     - 1,566
+     - 1,568
+     - 1,570
+     - 1,556
+   * - bucket OR4s fenced at the east end
+     - 589
+     - 1,601
+     - 2,937
+     - 4,003
+     - 739
+   * - OR4s free
+     - 604
+     - 1,589
+     - 2,948
+     - 2,925
+     - 732
+   * - OR2 chains
+     - 589
+     - 1,595
+     - 1,832
+     - 1,883
+     - 726
+   * - OR2 chains, east fence at 60%
+     - 570
+     - 1,603
+     - 1,849
+     - 3,309
+     - 618
+
+The measured count lies about 300 nets over the plan at cuts 2 and 3. Cut 3
+at x = 407.7 um now falls on the west edge of the wider east fence, so its
+last figure also counts the engine's own nets there.
+
+Congestion at the east bank column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the east fence 75% full, 1,921 tracks were over the adjusted capacity
+after the first global route, and repair on its estimates inserted 44,925
+buffers in one try and took the worst slack from -270 to -335 ps in another.
+Detailed routing then fell from 152,892 to 34,238 violations in six minutes
+and was stopped. The congestion report put 4,040 of 4,415 hot gcells at
+x = 420 to 460 um and within 10 um of the band's edges, at the pins of banks
+3 and 7, where the dense engine fence began at x = 435 um.
+
+The fence is now 60% full (138 um wide, from x = 407.8 um), the 4 um of rows
+along the banks' pin edges are kept at most 40% full during placement, and
+the global route stage no longer repairs: on this placement its repair took
+the estimate from -215 to -828 ps, because its 18,700 buffers crowded the
+band and the second route went round them. Placement gave up 6 ps
+(+37.6 to +31.2 ps), and detailed routing closed at 0 violations in 75 s.
+
+Supply straps and edge pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first clean-looking detailed route left 44 violations::
+
+  Violations left: 25 Metal Spacing on M9, 17 Metal Spacing on M8, 2 Metal Spacing on M6.
+
+The 1.6 um straps of VDD and VSS on M8 and M9 stood 0.8 um apart, and the
+LEF wants 1.0 um beside wires over 1.0 um wide and 1.8 um long. The grid now
+spaces them 1.0 um apart. The two M6 markers, and then four on M4, were
+result pins on the east edge against supply shapes: M6 pins beside the M6
+straps, and M4 pins on a row boundary beside the M4 pads of the M2 to M5
+supply vias. The east and west pins are now on M4 alone and stay at least
+70 nm from a row boundary.
+
+Not checked
+-----------
+
+The bucket chains change the netlist after synthesis: each chain computes
+the same OR as the OR4 it replaces, but no equivalence check of the top's
+layout netlist was run. The chain nets are named like their gates, and the
+layout tool's SPEF then names a few of their pins in a way that a later
+read does not find (STA-1652); sign-off extracts its own parasitics.
