@@ -1,6 +1,6 @@
 name,figure,value
-hfc_bank,bench_cycles,41329
-hfc_bank,bench_insert_interval_cycles,24.8
+hfc_bank,bench_cycles,43628
+hfc_bank,bench_insert_interval_cycles,28.8
 hfc_bank,bench_lookup_latency_cycles,11
 hfc_bank,bench_lookup_rate_pct,100
 hfc_bank,bench_occupancy_pct,90
