@@ -317,6 +317,9 @@ final DEF and failed slack and electrical::
   fail hold/shift/SS: -0.00304 ns (at least 0), scan_in[97] to u_bridge_core.key[97]$_DFFE_PP_/SI; 1 of 21719 endpoints miss
   fail slew/func/SS: 6 pins over; worst _060841__link3/B 0.3727 ns (at most 0.32), load_slew18863/A 0.3633 ns (at most 0.32)
 
+The clocks check passed all 16 items: register clock latency 514 ps at SS,
+skew 31.3 ps, port skew 21.0 ps and a clock slew of 27.6 ps at most. Setup
+met at TT (+80.6 ps) and FF (+127.7 ps) and in the shift mode (+501 ps).
 Sign-off's setup figure equals the layout tool's last one (-97.8 ps). The
 hold misses are single endpoints by 3 ps at most, and the slew misses sit on
 bucket chain links and a repair buffer on the longest band wires. Each
