@@ -325,6 +325,23 @@ hold misses are single endpoints by 3 ps at most, and the slew misses sit on
 bucket chain links and a repair buffer on the longest band wires. Each
 stands in ``signoff/pending`` with its figure.
 
+The whole run, ``signoff run -j 6 signoff/himachal_fc.toml --out
+build/signoff-top``, was started on the final layout after the bucket chain
+nets were renamed (its first start failed rtl, structure, crossings and
+equiv on them: ``Cannot add cell `\_060363__link1' because a signal with the
+same name was already created``). It read setup and hold a little
+differently from the timing run, on the same wires::
+
+  fail setup/func/SS: -0.078115 ns (at least 0), u_bank4/rsp_bucket[437] to u_return_xbar.chain_b_bucket[437]$_DFF_P_/D; 238 of 21594 endpoints miss, by 2.911 ns in all
+  fail hold/shift/SS: -0.00304 ns (at least 0), scan_in[97] to u_bridge_core.key[97]$_DFFE_PP_/SI; 1 of 21719 endpoints miss
+  fail unlisted/func: 251 crossings with no [[crossing]] entry: scan_in[95] (asynchronous) to u_bank7.scan_in[11] (clk), u_bridge_core.bridge_acknowledge (clk) to u_bridge_ring.u_acknowledge_sync.first_stage (ring_clk), ...
+
+The crossings are the bridge's synchronizers and held words and the scan
+inputs of the banks' chains, which the configuration's [[crossing]] entries
+do not name yet. By 19:19 the run had passed lock, size, design, structure,
+equiv, bench, coverage, placement, gatesim, rtl, lvs, grid, parasitics and
+corners, and failed crossings, electrical and slack.
+
 Not checked
 -----------
 
