@@ -49,7 +49,7 @@ define stamp
 endef
 
 .PHONY: all synth-bank floorplan-bank pdn-bank gpl-bank place-bank abstract-bank \
-  synth-top floorplan-top pdn-top place-top ci-flow eqcheck-bank early \
+  synth-top floorplan-top pdn-top place-top ci-flow equivalence-bank early \
   check-floorplan check-placement-top check-floorplan-fails pictures model clean-flow FORCE
 
 all: place-bank place-top
@@ -101,8 +101,8 @@ $(BANK)/hfc_bank.lef: $(BANK)/abstract.sig
 abstract-bank: $(BANK)/hfc_bank.lef
 
 # partition: equivalence of the scan-stitched netlist with the RTL
-eqcheck-bank: $(BANK)/gpl.odb
-	$(call equivalence,hfc_bank,$(BANK)/gpl.v,$(BANK)/stages,$(BANK)/eqcheck,$(BANK_RTL))
+equivalence-bank: $(BANK)/gpl.odb
+	$(call equivalence,hfc_bank,$(BANK)/gpl.v,$(BANK)/stages,$(BANK)/equivalence,$(BANK_RTL))
 
 ci-flow: $(BANK)/gpl.odb
 

@@ -22,31 +22,39 @@ the return chains, merge and engine at the east end.
 
 The design is **not signed off**. The RTL is complete at full size and
 passes its testbench at both levels. The partition is routed, with GDS and
-abstract views, and its whole sign-off run passes every check but the
-mutant score of the testbench. The top is placed on its designed floorplan
-with the partition's placed view; its clock tree, routing and sign-off have
-not been run. Open items are listed in `signoff/pending`.
+abstract views, and its whole sign-off run passed every check but the
+testbench's mutant score, which has passed since. The top is routed on the
+partition's routed views with no router violation, but misses setup by
+97.8 ps at the slow corner, and flat timing across both levels shows the same
+miss on the bucket chains from the west bank column and on the request paths
+of the end columns. Open items are listed in `signoff/pending`; the RTL is
+not frozen yet.
 
-| target (specification) | limit | measured | run | commit |
+| target (specification) | limit | measured | run (runs/) | commit |
 |---|---|---|---|---|
-| lookup latency, every bank | 11 cycles | 11 | bench `workload`, `signoff --only bench` | 869b075 |
-| lookup rate | 100% | 100% | bench `workload` | 869b075 |
-| insert interval at 90% occupancy | at most 64 cycles | 24.8 cycles | bench `workload` | 869b075 |
-| occupancy reached through learned misses | at least 90% | 90% | bench `workload` | 869b075 |
-| workload length | under 50,000 cycles | 41,329 | bench `workload` | 869b075 |
-| partition setup slack, SS with OCV | at least 0 | +45.9 ps (routed, extracted) | `signoff-bank-3`, runs/hfc_bank_routing.rst | a64a4b2 |
-| partition hold slack, FF | at least 0 | +12.7 ps | `signoff-bank-3` | a64a4b2 |
-| partition utilization | 54% | 55.9% | `signoff-bank-3` | a64a4b2 |
-| partition static drop | at most 1.0% | 0.43% (SRAMs at their Liberty power, estimate) | `signoff-bank-3` | a64a4b2 |
-| partition size | about 20,000 cells | 20,067 synthesized, 23,926 routed | `signoff-bank-3` | a64a4b2 |
-| SLVT share | at most 35% | 0% (partition) | `check-bank-cells` | a64a4b2 |
+| lookup latency, every bank | 11 cycles | 11 | bench `workload`, `signoff --only bench` | 74e961a |
+| lookup rate | 100% | 100% | bench `workload` | 74e961a |
+| insert interval at 90% occupancy | at most 64 cycles | 28.8 cycles | bench `workload` | 74e961a |
+| occupancy reached through learned misses | at least 90% | 90% | bench `workload` | 74e961a |
+| workload length | under 50,000 cycles | 43,628 | bench `workload` | 74e961a |
+| testbench mutants, partition | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | CI `mutants-bank` | 74e961a |
+| testbench mutants, top | 85% of 30, 70% of 20 | 22 of 30 (open), 14 of 20 | CI `mutants-top` | 74e961a |
+| partition setup slack, SS with OCV | at least 0 | +45.9 ps (routed, extracted) | `bank-signoff-3`, hfc_bank_routing.rst | a64a4b2 |
+| partition hold slack, FF | at least 0 | +12.7 ps | `bank-signoff-3` | a64a4b2 |
+| partition utilization | 54% | 55.9% | `bank-signoff-3` | a64a4b2 |
+| partition static drop | at most 1.0% | 0.43% with the SRAMs at their Liberty power (estimate; not yet rerun with 2.0 mW each) | `bank-signoff-3` | a64a4b2 |
+| partition coverage | 90% of lines and branches | 97.4% and 98.3% | `bank-signoff-3` | a64a4b2 |
+| partition size | about 20,000 cells | 20,067 synthesized, 23,926 routed | `bank-signoff-3` | a64a4b2 |
+| SLVT share | at most 35% | 0% in the partition | `check-bank-cells` | a64a4b2 |
 | partition skew and insertion, SS | | 12.1 ps, 222 ps | `check-bank-clock` | a64a4b2 |
-| top setup slack at placement, SS with OCV, ideal clocks | within 5% of the period | +36.1 ps | `top-place-5`, runs/top_placement_fences.rst | a64a4b2 |
-| top size | about 17,000 cells (plan) | 48,982 synthesized | `top-synth-4` | a64a4b2 |
+| top setup slack, routed and extracted, SS | at least 0 | -97.8 ps | `top-eco-6`, himachal_fc_routing.rst | 6f24a5f |
+| flat setup slack of both levels, func SS | at least 0 | -96.8 ps; per-bank table in himachal_fc_bank_slack.rst | `top-flat-6` | 6f24a5f |
+| top router violations | 0 | 0 | `top-eco-6` | 6f24a5f |
+| top port registers from their mean, SS | within 30 ps | 13.3 ps | `check-top-clock` | 6f24a5f |
+| top size | about 17,000 cells (plan, corrected to 49,000) | 48,982 synthesized | `top-synth-4` | a64a4b2 |
 | channels between partitions | at most 12 um | 8.64 um | `top-place-5` | a64a4b2 |
 | die | 1.5 wide to 1 high | 546.05 x 363.96 um | `top-place-5` | a64a4b2 |
 | scan chain length | at most 400 flops | 371 (partition), 310 (top) | `sim-bank-scan`, `top-place-5` | a64a4b2 |
-| top sign-off, flat timing, per-bank slack table | | not run | | |
 
 Figures that rest on the SRAM's typical-only abstract model (SRAM timing,
 power and drop) are estimates.
@@ -79,7 +87,7 @@ result and is never committed.
 |---|---|
 | `make place-bank`, `make place-top` | both levels through placement |
 | `make signoff-bank` | the partition from a clean checkout to GDS, views and its whole sign-off |
-| `make ci-flow eqcheck-bank early check-floorplan` | the partition through global placement, its equivalence proof, early sign-off of both levels, and the floorplan check |
+| `make ci-flow equivalence-bank early check-floorplan` | the partition through global placement, its equivalence proof, early sign-off of both levels, and the floorplan check |
 | `make tb-sim` | every testbench run in Verilator |
 | `make model` | both protocol models (needs Debian's `rumur`; not part of CI) |
 | `bash .ci/run` | the continuous-integration test command |
