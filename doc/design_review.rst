@@ -25,8 +25,9 @@ to S6 from a second reading. Bench runs are named by their ``+test`` value.
        the merge. Lookup fields come from the west end and engine fields from
        the east end, and the key bus runs once to the east end. The cut is
        about 1,550 wires.
-     - band wire count at every cut in the plan, section Floorplan; top
-       global-route congestion (not run yet)
+     - band wire count at every cut in the plan, section Floorplan; the
+       top's global route, which counts the nets at each cut (run record of
+       the top's back end)
    * - R2
      - Hash seeds in the ring domain return to their reset values on a ring
        reset, so about half the stored flows hash elsewhere and are learned a
@@ -37,7 +38,7 @@ to S6 from a second reading. Bench runs are named by their ``+test`` value.
        through the bridge and cleared only by the core reset. A seed write
        clears the tables.
      - ``ring_reset``: seed write, load, ring reset, every flow still hits;
-       sign-off crossings check (not run yet)
+       sign-off crossings check of the top (run, crossings not yet listed)
    * - R3
      - Two inserts whose kick searches share a bucket both write the slot
        that each read as free, and a resident is lost. A ring delete or
@@ -98,7 +99,8 @@ to S6 from a second reading. Bench runs are named by their ``+test`` value.
      - Each SRAM's clock is gated with its access enable in the wrapper. The
        partition's configuration adds the remainder that brings each SRAM to
        2.0 mW in the workload.
-     - partition sign-off power and ir (not run yet)
+     - partition sign-off power and ir (run at the SRAMs' Liberty power;
+       the 2.0 mW addition is set and not yet rerun)
    * - R10
      - A result register clocked at the balanced latency was thought to miss
        the 283.8 ps output path.
@@ -106,7 +108,7 @@ to S6 from a second reading. Bench runs are named by their ``+test`` value.
      - Not a fault, because port budgets count from the mean clock arrival at
        the port registers. The west and east port registers must arrive
        within 30 ps of their mean.
-     - top sign-off clocks check (not run yet)
+     - top sign-off clocks check (run on the routed top)
    * - R11
      - The top's units may need 25,000 to 30,000 cells rather than 17,000.
      - note
