@@ -338,9 +338,13 @@ differently from the timing run, on the same wires::
 
 The crossings are the bridge's synchronizers and held words and the scan
 inputs of the banks' chains, which the configuration's [[crossing]] entries
-do not name yet. By 19:19 the run had passed lock, size, design, structure,
-equiv, bench, coverage, placement, gatesim, rtl, lvs, grid, parasitics and
-corners, and failed crossings, electrical and slack.
+do not name yet. At 19:26, after 39 minutes, the run had passed lock, size,
+design, structure, equiv, bench, coverage, placement, gatesim, rtl, lvs,
+grid, parasitics, corners, macros and power, and failed crossings,
+electrical and slack. Still running were drc (in windows, 59 of them begun),
+the clocks check (17 minutes a session in the timing run), mutants, ir,
+routing, antenna and the rest; their verdicts and the final line are in
+``build/signoff-top/report.json`` once it ends, and are not recorded here.
 
 Not checked
 -----------
