@@ -89,3 +89,28 @@ sources.VSS = [
   ["M9", 480.2, 175], ["M9", 480.2, 182], ["M9", 480.2, 268], ["M9", 480.2, 275],
   ["M9", 480.2, 282],
 ]
+
+# bridge between the ring and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.bridge_acknowledge", "u_bridge_ring.bridge_request", "u_ready_control.core_ready"]
+reason = "the handshake's request and acknowledge and the core-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.bridge_response"]
+to = ["u_bridge_ring.reply_data"]
+reason = "the response is held from before the acknowledge rises until the request falls, and is loaded when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.command_opcode", "u_ring_station.command_key", "u_ring_station.command_argument", "u_ring_station.command_action"]
+to = ["u_bridge_core.opcode", "u_bridge_core.key", "u_bridge_core.argument", "u_bridge_core.action"]
+reason = "the command is held from before the request rises until the acknowledge is seen, and is captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in functional mode, so no flop takes its scan input"
