@@ -93,7 +93,7 @@ result and is never committed.
 | `bash .ci/run` | the continuous-integration test command |
 
 The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench` and the mutant check at both levels, the partition's flow
+lock,design,bench,coverage` and the mutant check at both levels, the partition's flow
 through global placement with its equivalence proof, `signoff run --early`
 on both levels and the floorplan check, and ends with a line of passed and
 failed steps.
