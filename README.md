@@ -44,6 +44,8 @@ not frozen yet.
 | partition utilization | 54% | 55.9% | `bank-signoff-3` | a64a4b2 |
 | partition static drop | at most 1.0% | 0.43% with the SRAMs at their Liberty power (estimate; not yet rerun with 2.0 mW each) | `bank-signoff-3` | a64a4b2 |
 | partition coverage | 90% of lines and branches | 97.4% and 98.3% | `bank-signoff-3` | a64a4b2 |
+| top coverage | 90% of lines and branches | passed | `signoff --only coverage` | f74b133 |
+| top crossings | every crossing listed with its scheme | passed | `signoff --only crossings` | 0af076f |
 | partition size | about 20,000 cells | 20,067 synthesized, 23,926 routed | `bank-signoff-3` | a64a4b2 |
 | SLVT share | at most 35% | 0% in the partition | `check-bank-cells` | a64a4b2 |
 | partition skew and insertion, SS | | 12.1 ps, 222 ps | `check-bank-clock` | a64a4b2 |
