@@ -271,3 +271,31 @@ Not checked
 The SRAM ships no layout, so its cell in the GDS is empty and the decks see
 it as its LEF pins. The views of the routed partition have not yet been read
 by the top.
+
+SRAM power at 2.0 mW
+--------------------
+
+The four SRAMs of bank 0 drew 5.172 mW of gated Liberty power in the
+workload, 1.293 mW each, so the partition's configuration now adds 0.707 mW
+to each (``[power] macro_mw``). ``signoff run signoff/hfc_bank.toml --only
+power,ir`` on the same routed layout then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SRAM power (mW)
+     - partition power (mW)
+     - static drop
+   * - Liberty power only
+     - 5.172
+     - 16.58
+     - 0.43% (3.02 mV)
+   * - each SRAM at 2.0 mW
+     - 7.996
+     - 19.40
+     - 0.43% (3.02 mV)
+
+The drop is set by the cells' rails far from the supply pins, not by the
+SRAMs, so it barely moves. Both figures rest on the SRAM's abstract model and
+are estimates.

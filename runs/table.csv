@@ -27,3 +27,4 @@ top-grt-6,himachal_fc,global route without repair,-191.27,-47706.8,2.52,1380,,14
 top-route-6,himachal_fc,detailed route extracted,-139.35,-22033.0,7.38,,0,143752,,9803,,himachal_fc_routing.rst
 top-eco-6,himachal_fc,repair on extracted wires and route again,-97.83,-6650.8,14.27,,0,144550,70107,9803,19139,himachal_fc_routing.rst
 top-flat-6,himachal_fc,flat timing of both levels (func SS),-96.79,,-5.48,,,,,,,himachal_fc_routing.rst
+bank-ir-4,hfc_bank,power and drop with each SRAM at 2.0 mW,,,,,,,,,,hfc_bank_routing.rst

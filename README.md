@@ -42,7 +42,7 @@ not frozen yet.
 | partition setup slack, SS with OCV | at least 0 | +45.9 ps (routed, extracted) | `bank-signoff-3`, hfc_bank_routing.rst | a64a4b2 |
 | partition hold slack, FF | at least 0 | +12.7 ps | `bank-signoff-3` | a64a4b2 |
 | partition utilization | 54% | 55.9% | `bank-signoff-3` | a64a4b2 |
-| partition static drop | at most 1.0% | 0.43% with the SRAMs at their Liberty power (estimate; not yet rerun with 2.0 mW each) | `bank-signoff-3` | a64a4b2 |
+| partition static drop | at most 1.0% | 0.43% with each SRAM at 2.0 mW (estimate) | `bank-ir-4`, hfc_bank_routing.rst | 48d056c |
 | partition coverage | 90% of lines and branches | 97.4% and 98.3% | `bank-signoff-3` | a64a4b2 |
 | top coverage | 90% of lines and branches | passed | `signoff --only coverage` | f74b133 |
 | top crossings | every crossing listed with its scheme | passed | `signoff --only crossings` | 0af076f |
