@@ -99,8 +99,7 @@ to S6 from a second reading. Bench runs are named by their ``+test`` value.
      - Each SRAM's clock is gated with its access enable in the wrapper. The
        partition's configuration adds the remainder that brings each SRAM to
        2.0 mW in the workload.
-     - partition sign-off power and ir (run at the SRAMs' Liberty power;
-       the 2.0 mW addition is set and not yet rerun)
+     - partition sign-off power and ir, with each SRAM at 2.0 mW (run)
    * - R10
      - A result register clocked at the balanced latency was thought to miss
        the 283.8 ps output path.
