@@ -11,7 +11,7 @@ hfc_bank,excepted_endpoints,0
 hfc_bank,exceptions,2
 hfc_bank,hold_slack_ns,0.012729
 hfc_bank,period_ns,0.8888
-hfc_bank,power_mw,16.5756
+hfc_bank,power_mw,19.3979
 hfc_bank,setup_slack_ns,0.045947
 hfc_bank,synth_cells,20067
 hfc_bank,timed_endpoints,20034
