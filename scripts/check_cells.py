@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Holds a routed partition to its utilization and SLVT share.
+"""Holds a routed block to its utilization and SLVT share.
 
 Utilization counts cells, taps and macros over the core (the rows' extent),
-without fill. The SLVT share counts standard cells without fill and taps.
-Exits 1 on a miss and on a DEF or LEF that can't be read.
+without fill. With --area rows it counts cells and taps over the rows
+themselves, which suits a top whose partitions stand outside its rows.
+Without --utilization it is only reported. The SLVT share counts standard
+cells without fill and taps. Exits 1 on a miss and on a DEF or LEF that
+can't be read.
 """
 
 import argparse
@@ -62,10 +65,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--utilization", type=float, required=True, help="target, as a share")
-    parser.add_argument("--tolerance", type=float, required=True, help="allowed distance from the target")
+    parser.add_argument("--utilization", type=float, help="target, as a share")
+    parser.add_argument("--tolerance", type=float, help="allowed distance from the target")
     parser.add_argument("--max-slvt", type=float, required=True, help="largest share of SLVT cells")
+    parser.add_argument("--area", choices=("core", "rows"), default="core",
+                        help="utilization over the core box or over the rows")
     args = parser.parse_args()
+    if (args.utilization is None) != (args.tolerance is None):
+        parser.error("--utilization and --tolerance go together")
 
     try:
         sizes, blocks = lef_sizes(args.lef)
@@ -82,6 +89,8 @@ def main():
     site_height = min(h for m, (w, h) in sizes.items() if m not in blocks)
     xlo, ylo, xhi, yhi = core_box(scale, rows, site_height)
     core = (xhi - xlo) * (yhi - ylo)
+    if args.area == "rows":
+        core = sum(int(r[3]) * int(r[5]) / scale * site_height for r in rows)
 
     placed = 0.0
     cells = 0
@@ -90,6 +99,8 @@ def main():
     for master in masters:
         width, height = sizes[master]
         if PHYSICAL.match(master) and not master.startswith("TAPCELL"):
+            continue
+        if args.area == "rows" and master in blocks:
             continue
         placed += width * height
         if master in blocks or master.startswith("TAPCELL"):
@@ -106,13 +117,20 @@ def main():
 
     utilization = placed / core
     share = slvt / cells
-    print(f"check_cells: core {xhi - xlo:.3f} x {yhi - ylo:.3f} um, placed area {placed:.1f} um2")
-    print(f"check_cells: utilization {100 * utilization:.1f}% (target {100 * args.utilization:.0f}%"
-          f" +/- {100 * args.tolerance:.0f} points)")
+    if args.area == "rows":
+        print(f"check_cells: {len(rows)} rows of {core:.1f} um2, placed area {placed:.1f} um2")
+    else:
+        print(f"check_cells: core {xhi - xlo:.3f} x {yhi - ylo:.3f} um, placed area {placed:.1f} um2")
+    if args.utilization is None:
+        print(f"check_cells: utilization {100 * utilization:.1f}% of the {args.area} (no target)")
+    else:
+        print(f"check_cells: utilization {100 * utilization:.1f}% (target {100 * args.utilization:.0f}%"
+              f" +/- {100 * args.tolerance:.0f} points)")
     print(f"check_cells: {cells} cells, " + ", ".join(f"{k} {100 * v / cells:.1f}%" for k, v in sorted(flavors.items())))
+    print(f"check_cells: SLVT share {100 * share:.1f}% (at most {100 * args.max_slvt:.0f}%)")
 
     misses = []
-    if abs(utilization - args.utilization) > args.tolerance:
+    if args.utilization is not None and abs(utilization - args.utilization) > args.tolerance:
         misses.append(f"utilization {100 * utilization:.1f}% is more than {100 * args.tolerance:.0f} points"
                       f" from {100 * args.utilization:.0f}%")
     if share > args.max_slvt:
