@@ -471,6 +471,43 @@ pitch) and M6 (64 nm pitch). At about 55% usable tracks that is about 20 wires
 per um, so the band needs about 78 um for its busiest cut, and about 85 um
 with the clock trunk and power.
 
+The placed top was counted at global routing, every signal net whose pins
+lie on both sides of a cut. The count includes the top's local nets and the
+repeaters' segments, so it is higher than the bus count. Cut 3 lies inside
+the engine's fence, where most of its nets are the engine's own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut
+     - x (um)
+     - planned buses
+     - nets at global routing
+   * - 0
+     - 4.6
+     - 178
+     - 570
+   * - 1
+     - 139.0
+     - 1,566
+     - 1,603
+   * - 2
+     - 273.3
+     - 1,568
+     - 1,849
+   * - 3
+     - 407.7
+     - 1,570
+     - 3,309
+   * - 4
+     - 541.4
+     - 1,556
+     - 618
+
+The busiest cut between bank columns carries about 1,850 nets, 18% over the
+planned 1,570. The band of 85.32 um routed them with no violation, at about
+22 wires per um, so the outline stands.
+
 Die size
 ~~~~~~~~
 
@@ -484,6 +521,18 @@ band at 85.32 um and edge gaps of 5.4 um, which gives a height of 363.96 um.
 The width at 1.5 to 1 is then 546.05 um, which leaves channels of 8.64 um
 between the partitions and at the east and west edges. All channels are
 within the 12 um limit.
+
+The outline is fixed at 546.05 x 363.96 um (198,740 um2, 1.5 to 1) and does
+not grow. A wider band would need a taller die and, at 1.5 to 1, channels
+over the 12 um limit: the limit allows a band of at most 96.6 um.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen at the content of commit ``079c9e0``. A
+later change to ``rtl/`` needs a reason from a report, a review finding or a
+failing test, which its commit message states. The timing misses of the
+first full pass are taken up in the layout, not in the RTL.
 
 Clock tree
 ----------
