@@ -170,6 +170,11 @@ early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/pdn.odb
 	signoff run -j 8 signoff/himachal_fc.toml --early $(TOP)/pdn.def -D bank_views=$(BANK) \
 	  --out $(BUILD)/signoff/himachal_fc.early
 
+# every level from a clean checkout to GDS, with its whole sign-off run and
+# the own checks: the partition first, since the top reads its views
+.PHONY: signoff
+signoff: signoff-top flat-timing top-checks
+
 # pictures of the placed levels, drawn by the open tools
 pictures: $(BANK)/place.odb $(TOP)/place.odb
 	mkdir -p $(BUILD)/pictures

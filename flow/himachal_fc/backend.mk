@@ -21,13 +21,15 @@ TOP_DELAY_STEP ?= 20
 TOP_GRT_ADJUSTMENT ?= 0.25
 TOP_GRT_REPAIR ?= 0
 TOP_ECO ?= 1
+TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_HOLD_MARGIN ?= 15
 
 # the partition's register insertion delay at the slow corner, which the
 # top's registers are balanced to
 bank_insertion = $(shell awk -F'\t' '$$2 == "insertion_mean_ps" { print $$3 }' $(BANK_ROUTED)/clock_SS.tsv 2>/dev/null)
 
 TOP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) \
-  $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(bank_insertion)
+  $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(bank_insertion)
 $(TOP)/backend.settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(TOP_SETTINGS)' > $@.new
@@ -64,7 +66,7 @@ route-top: $(TOP)/route.odb
 $(TOP)/eco.sig: $(TOP)/route.odb $(TOP)/backend.settings FORCE
 	$(call stamp,$< flow/himachal_fc/eco.tcl $(TOP_BACK_TOOLS))
 $(TOP)/eco.odb: $(TOP)/eco.sig
-	$(call layout,$(TOP_BACK_ENV),flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
+	$(call layout,$(TOP_BACK_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN),flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
 eco-top: $(TOP)/eco.odb
 
 # fill, final database, DEF, netlist and parasitics, from the repaired
