@@ -346,6 +346,64 @@ the clocks check (17 minutes a session in the timing run), mutants, ir,
 routing, antenna and the rest; their verdicts and the final line are in
 ``build/signoff-top/report.json`` once it ends, and are not recorded here.
 
+Setup closure trials
+--------------------
+
+The layout tool's report of failing paths on the final layout splits each
+missing path into its parts. On the band's long paths the repeaters take
+400 to 630 ps and the wires 125 to 200 ps, where the best repeated wire of
+the same length would take 120 to 180 ps in all::
+
+  register                      slack  launch  logic  buffer  wire   best_wire  buffers  length
+  u_return_xbar.chain_b_bucket  -97.8  365.7   62.0   403.6   193.7  119.1      8        324.1
+  u_bank3/req_key               -60.8  102.5   18.1   475.4   156.6  176.4      10       495.7
+  u_bank0/req_entry             -49.9  86.1    10.2   475.4   125.5  156.4      10       436.9
+
+The repeaters are BUFx2 and BUFx3, each with 10 to 30 fF of wire. The same
+netlist read the same path differently on the two estimates: from bank 0 to
+``u_return_xbar.chain_a_bucket[449]`` it met by 121.6 ps on placement
+estimates and missed by 213.7 ps on global routes, with 1.6 to 3 times the
+load on each net. Repair before routing therefore buffers the band for wires
+shorter than those it gets, and repair after routing prices its new
+buffers' wires the same way.
+
+Each trial below started from the committed layout of that time and changed
+one or two settings. None was kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - top-trial-7a
+     - the layout tool's own routed repair on the detailed route
+     - rounds whose route did not close were undone; setup stayed at -139.4 ps
+   * - top-trial-7b
+     - the 1,311 nets longer than 100 um held to M4 to M7 at global routing
+     - -216.8 ps against -191.3 ps at global routing
+   * - top-trial-7c
+     - repair priced at 20% of area for 1% of period, hold margin 20 ps
+     - 3,048 hold buffers at the clock tree (920 before), -213.7 ps at global
+       routing, detailed routing at 38 violations after 19 minutes, stopped
+   * - top-trial-7d
+     - 7c with the clock balance judged on global routes
+     - -176.3 ps and 1,056 overflow at global routing
+   * - top-trial-7e
+     - 7d at a hold margin of 10 ps, repair on extracted wires to a setup
+       margin of 100 ps
+     - -167.6 ps at global routing and -152.5 ps routed; the repair added
+       5,696 buffers and the route left 3,539 violations
+   * - top-trial-7f
+     - 7e's route, repair to a margin of 40 ps
+     - the route left 1,846 violations after 7 rounds
+
+The band's routes, not its cells, set the limit: the band's rows are about
+a fifth full, but each repair round that adds thousands of buffers leaves a
+route that does not close. The next round has to buffer the band's buses
+for the routes they take, by repeaters placed along the bus before global
+routing, or give the band's westbound and eastbound buses their own layers.
+
 Not checked
 -----------
 

@@ -28,3 +28,9 @@ top-route-6,himachal_fc,detailed route extracted,-139.35,-22033.0,7.38,,0,143752
 top-eco-6,himachal_fc,repair on extracted wires and route again,-97.83,-6650.8,14.27,,0,144550,70107,9803,19139,himachal_fc_routing.rst
 top-flat-6,himachal_fc,flat timing of both levels (func SS),-96.79,,-5.48,,,,,,,himachal_fc_routing.rst
 bank-ir-4,hfc_bank,power and drop with each SRAM at 2.0 mW,,,,,,,,,,hfc_bank_routing.rst
+top-trial-7a,himachal_fc,routed repair of the layout tool on the detailed route (rounds undone),-139.40,-22267.9,10.17,,,,,,,himachal_fc_routing.rst
+top-trial-7b,himachal_fc,global route with long nets on M4 to M7,-216.77,-49176.2,-18.87,1102,,,,,,himachal_fc_routing.rst
+top-trial-7c,himachal_fc,global route with repair priced for period and hold margin 20 ps,-213.68,-74953.6,-0.63,1747,,,,,,himachal_fc_routing.rst
+top-trial-7d,himachal_fc,global route with the clock balance on global routes,-176.31,-47902.8,2.00,1056,,,,,,himachal_fc_routing.rst
+top-trial-7e,himachal_fc,detailed route extracted (repair to 100 ps left 3539 violations),-152.54,-25946.3,2.43,,3539,,,,,himachal_fc_routing.rst
+top-trial-7f,himachal_fc,repair to 40 ps on extracted wires (route left 1846 violations),,,,,1846,,,,,himachal_fc_routing.rst
