@@ -368,7 +368,8 @@ shorter than those it gets, and repair after routing prices its new
 buffers' wires the same way.
 
 Each trial below started from the committed layout of that time and changed
-one or two settings. None was kept.
+one or two settings. The first six were not kept. The last two are in the
+flow.
 
 .. list-table::
    :header-rows: 1
@@ -397,12 +398,21 @@ one or two settings. None was kept.
    * - top-trial-7f
      - 7e's route, repair to a margin of 40 ps
      - the route left 1,846 violations after 7 rounds
+   * - top-trial-7g
+     - setup repair on global routes by sizing, without the design repair
+     - 9,437 cells upsized and no buffer added; -1.1 ps at global routing,
+       -53.3 ps routed and extracted (-139.4 ps before), -42.4 ps after the
+       repair on extracted wires, 0 violations
+   * - top-trial-7h
+     - 7g's repaired layout, a second round by sizing and threshold swaps
+       alone
+     - 38 cells changed, +0.1 ps, TNS 0, hold +16.9 ps, 0 violations
 
 The band's routes, not its cells, set the limit: the band's rows are about
 a fifth full, but each repair round that adds thousands of buffers leaves a
-route that does not close. The next round has to buffer the band's buses
-for the routes they take, by repeaters placed along the bus before global
-routing, or give the band's westbound and eastbound buses their own layers.
+route that does not close. Sizing keeps the routes, so the flow now repairs
+setup on global routes by sizing alone (7g) and ends with a round of sizing
+on the routed layout (7h).
 
 Not checked
 -----------

@@ -34,3 +34,5 @@ top-trial-7c,himachal_fc,global route with repair priced for period and hold mar
 top-trial-7d,himachal_fc,global route with the clock balance on global routes,-176.31,-47902.8,2.00,1056,,,,,,himachal_fc_routing.rst
 top-trial-7e,himachal_fc,detailed route extracted (repair to 100 ps left 3539 violations),-152.54,-25946.3,2.43,,3539,,,,,himachal_fc_routing.rst
 top-trial-7f,himachal_fc,repair to 40 ps on extracted wires (route left 1846 violations),,,,,1846,,,,,himachal_fc_routing.rst
+top-trial-7g,himachal_fc,repair on global routes by sizing then detailed route and repair on extracted wires,-42.40,-220.7,16.86,,0,,,,,himachal_fc_routing.rst
+top-trial-7h,himachal_fc,sizing-only round on the repaired routed layout,0.12,0.0,16.86,,0,,,,,himachal_fc_routing.rst
