@@ -22,7 +22,7 @@ TOP_GRT_ADJUSTMENT ?= 0.25
 TOP_GRT_REPAIR ?= 0
 TOP_ECO ?= 1
 TOP_ECO_SETUP_MARGIN ?= 0
-TOP_ECO_HOLD_MARGIN ?= 15
+TOP_ECO_HOLD_MARGIN ?= 10
 
 # the partition's register insertion delay at the slow corner, which the
 # top's registers are balanced to
