@@ -299,3 +299,16 @@ power,ir`` on the same routed layout then gave:
 The drop is set by the cells' rails far from the supply pins, not by the
 SRAMs, so it barely moves. Both figures rest on the SRAM's abstract model and
 are estimates.
+
+Release run
+-----------
+
+``make signoff`` rebuilt the partition from a clean checkout of ``744f76b``
+(release run ``bank-release-8``) and its whole sign-off passed::
+
+  SIGNOFF PASS hfc_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+The lock was not compared in that run, because the checkout stood where the
+locked limits could not be found; ``signoff run signoff/hfc_bank.toml --only
+lock`` in the same checkout then passed it. The figures equal those above:
+setup +45.9 ps, hold +12.7 ps, power 19.40 mW, drop 0.43%, 23,926 cells.

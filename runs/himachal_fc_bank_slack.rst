@@ -11,252 +11,252 @@
    * - func
      - SS
      - bank0
-     - -68.5
-     - +101.1
-     - -91.4
-     - +431.5
+     - -18.7
+     - +92.6
+     - +1.3
+     - +359.7
    * - func
      - SS
      - bank1
-     - +31.7
-     - +186.4
-     - +75.2
-     - +270.2
+     - +21.5
+     - +165.7
+     - +50.5
+     - +241.5
    * - func
      - SS
      - bank2
-     - +56.2
-     - +165.5
-     - +260.9
-     - +128.5
+     - +134.7
+     - +132.1
+     - +258.3
+     - +115.8
    * - func
      - SS
      - bank3
-     - -79.2
-     - +120.6
-     - +8.8
-     - +114.0
+     - +4.9
+     - +111.2
+     - +65.4
+     - +107.9
    * - func
      - SS
      - bank4
-     - -40.6
-     - +65.3
-     - -96.8
-     - +433.6
+     - -15.4
+     - +59.4
+     - +3.3
+     - +379.5
    * - func
      - SS
      - bank5
-     - +37.9
-     - +184.3
-     - +111.0
-     - +281.0
+     - +72.7
+     - +157.2
+     - +110.3
+     - +226.5
    * - func
      - SS
      - bank6
-     - +24.4
-     - +157.7
-     - +249.7
-     - +124.3
+     - +74.0
+     - +138.2
+     - +241.2
+     - +120.3
    * - func
      - SS
      - bank7
-     - -62.0
-     - +110.0
-     - +79.3
-     - +131.2
+     - +3.3
+     - +100.6
+     - +115.3
+     - +117.2
    * - func
      - SS
      - whole design
-     - -96.8
-     - -5.5
+     - -37.3
+     - +13.7
      - 
      - 
    * - func
      - FF
      - bank0
-     - +328.0
-     - +40.1
-     - +352.8
-     - +226.3
+     - +328.1
+     - +36.4
+     - +357.9
+     - +190.4
    * - func
      - FF
      - bank1
-     - +388.4
-     - +89.0
-     - +423.2
-     - +126.0
+     - +399.8
+     - +86.4
+     - +443.7
+     - +109.7
    * - func
      - FF
      - bank2
-     - +425.1
-     - +87.7
-     - +535.1
-     - +47.3
+     - +439.8
+     - +76.2
+     - +543.2
+     - +37.4
    * - func
      - FF
      - bank3
-     - +333.4
-     - +61.0
-     - +384.9
-     - +39.4
+     - +361.4
+     - +59.6
+     - +424.4
+     - +35.5
    * - func
      - FF
      - bank4
-     - +305.9
-     - +23.8
-     - +358.5
-     - +223.1
+     - +328.4
+     - +26.4
+     - +371.1
+     - +186.1
    * - func
      - FF
      - bank5
-     - +400.4
-     - +86.9
-     - +438.6
-     - +126.3
+     - +418.5
+     - +85.1
+     - +446.6
+     - +104.0
    * - func
      - FF
      - bank6
-     - +407.7
-     - +92.8
-     - +523.7
-     - +43.5
+     - +407.8
+     - +84.3
+     - +536.1
+     - +38.9
    * - func
      - FF
      - bank7
-     - +336.4
-     - +57.5
-     - +473.6
-     - +47.5
+     - +331.8
+     - +42.7
+     - +464.0
+     - +37.6
    * - func
      - FF
      - whole design
-     - +104.3
-     - +0.0
+     - +113.8
+     - +1.4
      - 
      - 
    * - shift
      - SS
      - bank0
-     - +9042.7
-     - +101.1
-     - +9019.8
-     - +431.5
+     - +9092.5
+     - +92.6
+     - +9112.5
+     - +359.7
    * - shift
      - SS
      - bank1
-     - +9142.9
-     - +186.4
-     - +9186.4
-     - +270.2
+     - +9132.7
+     - +165.7
+     - +9161.7
+     - +241.5
    * - shift
      - SS
      - bank2
-     - +9167.5
-     - +165.5
-     - +9372.1
-     - +128.5
+     - +9245.9
+     - +132.1
+     - +9369.5
+     - +115.8
    * - shift
      - SS
      - bank3
-     - +9032.0
-     - +120.6
-     - +9120.0
-     - +114.0
+     - +9116.1
+     - +111.2
+     - +9176.6
+     - +107.9
    * - shift
      - SS
      - bank4
-     - +9070.6
-     - +65.3
-     - +9014.4
-     - +433.6
+     - +9095.8
+     - +59.4
+     - +9114.5
+     - +379.5
    * - shift
      - SS
      - bank5
-     - +9149.0
-     - +184.3
-     - +9222.2
-     - +281.0
+     - +9183.9
+     - +157.2
+     - +9221.5
+     - +226.5
    * - shift
      - SS
      - bank6
-     - +9135.5
-     - +157.7
-     - +9360.9
-     - +124.3
+     - +9185.2
+     - +138.2
+     - +9352.4
+     - +120.3
    * - shift
      - SS
      - bank7
-     - +9049.2
-     - +110.0
-     - +9190.5
-     - +131.2
+     - +9114.5
+     - +100.6
+     - +9226.5
+     - +117.2
    * - shift
      - SS
      - whole design
-     - +509.5
-     - -5.5
+     - +499.1
+     - +13.7
      - 
      - 
    * - shift
      - FF
      - bank0
-     - +9439.2
-     - +40.1
-     - +9464.0
-     - +226.3
+     - +9439.3
+     - +36.4
+     - +9469.1
+     - +190.4
    * - shift
      - FF
      - bank1
-     - +9499.6
-     - +89.0
-     - +9534.4
-     - +126.0
+     - +9511.0
+     - +86.4
+     - +9554.9
+     - +109.7
    * - shift
      - FF
      - bank2
-     - +9536.3
-     - +87.7
-     - +9646.3
-     - +47.3
+     - +9551.0
+     - +76.2
+     - +9654.4
+     - +37.4
    * - shift
      - FF
      - bank3
-     - +9444.6
-     - +61.0
-     - +9496.1
-     - +39.4
+     - +9472.6
+     - +59.6
+     - +9535.6
+     - +35.5
    * - shift
      - FF
      - bank4
-     - +9417.1
-     - +23.8
-     - +9469.7
-     - +223.1
+     - +9439.6
+     - +26.4
+     - +9482.2
+     - +186.1
    * - shift
      - FF
      - bank5
-     - +9511.6
-     - +86.9
-     - +9549.8
-     - +126.3
+     - +9529.7
+     - +85.1
+     - +9557.8
+     - +104.0
    * - shift
      - FF
      - bank6
-     - +9518.9
-     - +92.8
-     - +9634.9
-     - +43.5
+     - +9519.0
+     - +84.3
+     - +9647.3
+     - +38.9
    * - shift
      - FF
      - bank7
-     - +9447.6
-     - +57.5
-     - +9584.8
-     - +47.5
+     - +9443.0
+     - +42.7
+     - +9575.2
+     - +37.6
    * - shift
      - FF
      - whole design
-     - +705.6
-     - +0.0
+     - +702.3
+     - +1.4
      - 
      - 

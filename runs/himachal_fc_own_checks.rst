@@ -22,6 +22,40 @@ own targets. ``make top-checks-copy`` copies the current layouts to
 ``build/topchecks/layout``, and ``TOP_CHECKED`` and ``BANK_CHECKED`` point the
 checks at such a copy.
 
+Release run
+-----------
+
+``make signoff`` ran the same targets on the layouts that it built from a
+clean checkout of ``684ad04`` (release run ``top-release-8``), after the
+whole sign-off of both levels. Every check passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``sim-top-scan``
+     - all 128 chains shift 64 bits through with their recorded length and
+       inversion (371 flops in each bank chain, 309 and 310 in the top's
+       ``clk`` chains, 217 in the ``ring_clk`` chain), in 435 ``clk`` and 281
+       ``ring_clk`` cycles
+   * - ``sim-top-reset``
+     - every control output known after reset, ``lookup_ready`` rises 266
+       cycles after ``rst_n``, the ring outputs are known from the first ring
+       cycle after ``ring_rst_n`` rises
+   * - ``check-top-cells``
+     - SLVT 0% of 68,221 cells (limit 35%), 31.8% LVT, 20.9% of the rows'
+       area used (no target)
+   * - ``check-pins``
+     - 137 west, 32 east and 293 north pins on their edges, 833 pins of each
+       partition on its south edge (417 on M3, 416 on M5)
+   * - ``check-chains``
+     - chains of both netlists match the stitch records, longest 371 flops,
+       one clock each, no chain ending on a synchronizer's first stage, and
+       only the four reset-synchronizer flops outside the chains
+
+The bad-input targets were not run again in the release run.
+
 Results
 -------
 

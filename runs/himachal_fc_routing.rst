@@ -8,15 +8,17 @@ filled layout, its GDS and its own clock and timing reports by the
 are the routed partition's views from ``build/hfc_bank/final`` (LEF, Liberty
 at SS and FF, GDS). Setup is repaired at SS and hold at SS and FF in one
 session, with 10 ps of hold margin. From placement to GDS the stages take
-about 12 minutes on 8 threads, most of it in the two detailed routes.
+about 35 minutes on 8 threads, most of it in the detailed routes.
 
 Stages
 ------
 
 Slacks are the layout tool's, on placed wires up to the clock tree, on global
 routes after it and on extracted wires after detailed routing. Hold is the
-worse of SS and FF. The run is the one that ``make gds-top`` makes from the
-committed scripts (``2706a91`` with the final DEF fix of the next commit).
+worse of SS and FF. The run is the one that ``make signoff`` made from a clean
+checkout of ``684ad04`` (release run ``top-release-8``). From placement to GDS
+the stages took about 35 minutes on 8 threads, most of it in the ECO's two
+detailed routes.
 
 .. list-table::
    :header-rows: 1
@@ -33,41 +35,55 @@ committed scripts (``2706a91`` with the final DEF fix of the next commit).
      - -7.8
      -
      -
-   * - clock tree, before repair
-     - -28.5
-     -
-     - -99.6
-     -
-     -
    * - clock tree, after repair
      - +0.0
      - 0
      - +9.1
      -
      -
-   * - global route, no repair
-     - -191.3
-     - -47,707
-     - +2.5
-     - 1,380 tracks over the adjusted capacity, none over the real one
+   * - global route, before repair
+     - -201.7
+     - -47,341
+     - +3.4
+     - 1,367 tracks over the adjusted capacity, none over the real one
+     -
+   * - global route, after the repair by sizing
+     - -17.1
+     - -59.0
+     - +3.4
+     -
      -
    * - detailed route, extracted
-     - -139.4
-     - -22,033
-     - +7.4
+     - -53.3
+     - -110.4
+     - +5.3
      -
      - 0
    * - repair on extracted wires, routed again
-     - -97.8
-     - -6,651
-     - +14.3
+     - -44.8
+     - -197.6
+     - +12.8
+     -
+     - 0 (53 after the first call)
+   * - sizing round, routed again
+     - +0.1
+     - 0
+     - +12.8
      -
      - 0
 
-The routed top holds 144,550 um2 of cells and macros (73% of the rows).
-Repair on the extracted layout added 4,096 buffers for slew and wire length,
-3,453 for setup and 554 for hold, and its estimate ended at -0.2 ps, but the
-new buffers' own wires gave back about 98 ps once routed and extracted.
+The repair on global routes resized 13,195 cells (10,883 up) and added 58
+hold buffers. The repair on extracted wires added 2,240 buffers for slew and
+wire length, 483 for setup and 543 for hold, and its first route left 53
+shorts where the band meets bank 3's pin edge; the second call closed them.
+The last round resized 22 cells. The routed top holds 144,668 um2 of cells
+and macros (73% of the rows).
+
+The first clean-checkout run, at ``523bc87``, repaired hold to 15 ps on
+extracted wires. That added 1,145 hold buffers, its route left 34 shorts
+beside bank 3 after 13 rounds, and extraction refused the layout, so the stage
+stopped. The flow now repairs hold to 10 ps and calls the router again while
+violations remain.
 
 Clock
 -----
@@ -104,7 +120,8 @@ tree's root, so the remaining 32.5 ps lie just inside half a step. A smaller
 delay cell at the root would balance more finely.
 
 The routed figures come from ``make check-top-clock``
-(``scripts/top_clock_report.tcl``), each the mean of early and late arrival
+(``scripts/top_clock_report.tcl``) in the release run at ``684ad04``, each
+the mean of early and late arrival
 on the final layout's extracted wires. The partition's registers are its pin
 arrival plus its own insertion delay at that corner (221.8, 157.9 and
 122.0 ps). The port registers are the 167 registers on the paths of the
@@ -123,29 +140,29 @@ lookup, result and scan ports, which sign-off's clocks check holds within
      - top minus partition (ps)
      - port registers from their mean (ps)
    * - SS
-     - 502.6
-     - 25.0
+     - 504.1
+     - 25.4
      - 195.4
-     - 267.6 to 280.7
-     - 494.9
-     - +7.7
-     - 13.3
+     - 324.7 to 335.4
+     - 551.2
+     - -47.1
+     - 12.6
    * - TT
-     - 368.6
-     - 27.4
+     - 370.0
+     - 26.6
      - 143.5
-     - 187.9 to 197.5
-     - 349.6
-     - +19.0
-     - 13.4
+     - 233.0 to 240.9
+     - 394.1
+     - -24.1
+     - 12.9
    * - FF
-     - 291.2
-     - 29.0
+     - 292.5
+     - 27.5
      - 113.0
-     - 143.4 to 150.6
-     - 267.9
-     - +23.2
-     - 12.5
+     - 181.6 to 187.4
+     - 305.7
+     - -13.2
+     - 12.0
 
 The report fails when a figure cannot be read, and ``make
 check-top-clock-fails`` shows it failing on a partition report without its
@@ -164,6 +181,8 @@ registers; both are found through the bank's ``req_*`` and ``rsp_*`` pins.
 ``runs/himachal_fc_bank_slack.rst`` and fails when a figure is missing
 (``make flat-timing-fails`` leaves out bank 5).
 
+The figures below are from the release run at ``684ad04``.
+
 .. list-table::
    :header-rows: 1
 
@@ -171,28 +190,29 @@ registers; both are found through the bank's ``req_*`` and ``rsp_*`` pins.
      - request setup (ps)
      - return setup (ps)
    * - banks 0 and 4, west column
-     - -68.5, -40.6
-     - -91.4, -96.8
+     - -18.7, -15.4
+     - +1.3, +3.3
    * - banks 1 and 5
-     - +31.7, +37.9
-     - +75.2, +111.0
+     - +21.5, +72.7
+     - +50.5, +110.3
    * - banks 2 and 6
-     - +56.3, +24.4
-     - +260.9, +249.7
+     - +134.7, +74.0
+     - +258.3, +241.2
    * - banks 3 and 7, east column
-     - -79.2, -62.0
-     - +8.8, +79.3
+     - +4.9, +3.3
+     - +65.4, +115.3
 
-The whole design reads -96.8 ps of setup in func at SS and +104.3 ps at FF,
-and the shift mode meets setup by 509 ps. Hold meets on every bank path,
-by 23.8 ps at least (bank 4's request paths at FF). The only hold misses are
-three ``result_action`` outputs at SS, by up to 5.5 ps, whose budget counts
-from the mean arrival of all registers, the banks' included, when timed
-flat. The return misses are the bucket chains from the west column to the
-return crossbar's registers at the east end (``chain_b_bucket[437]``). The
-request misses lie at the two end columns, which the key bus from the west
-end and the engine's commands from the east end reach last (bank 3's
-``key_q[9]``); only flat timing sees them.
+The whole design reads -37.3 ps of setup in func at SS and +113.8 ps at FF,
+and +13.7 ps and +1.4 ps of hold. The worst setup paths run from the lookup
+key inputs to the port registers, whose budget counts from the mean arrival
+of all registers, the banks' included, when timed flat; sign-off, which
+counts it from the top's port registers, meets them. The request paths of
+the west column miss by 18.7 ps (bank 0) and 15.4 ps (bank 4) flat, where
+sign-off on the partition's timing views meets them by 0.6 ps at least, so
+the views read the partition's input paths about 20 ps kinder than the flat
+netlist. Both stay open. Before the repairs of this run the flat figure was
+-96.8 ps, on the bucket chains from the west column and the end columns'
+request paths.
 
 Problems and fixes
 ------------------
@@ -308,43 +328,64 @@ supply vias. The east and west pins are now on M4 alone and stay at least
 Sign-off
 --------
 
-``signoff run -j 8 signoff/himachal_fc.toml --only slack,electrical,clocks
---out build/signoff-top-timing`` (``make signoff-top-timing``) read the
-final DEF and failed slack and electrical::
+``make signoff`` on a clean checkout of ``684ad04`` ran the whole sign-off of
+the top, ``signoff run -j 8 signoff/himachal_fc.toml --out
+build/signoff-top``, in 62 minutes after the partition's (SIGNOFF PASS at
+``744f76b``, whose layout and views the later commits do not change)::
 
-  fail setup/func/SS: -0.097219 ns (at least 0), u_request_xbar.key_bus[9]$_DFF_P_/QN to u_bank3/req_key[9]; 255 of 21594 endpoints miss, by 5.431 ns in all
-  fail hold/func/FF: -0.00183 ns (at least 0), u_bank2/rsp_bucket[391] to u_return_xbar.chain_a_bucket[391]$_DFF_P_/D; 1 of 21591 endpoints miss
-  fail hold/shift/SS: -0.00304 ns (at least 0), scan_in[97] to u_bridge_core.key[97]$_DFFE_PP_/SI; 1 of 21719 endpoints miss
-  fail slew/func/SS: 6 pins over; worst _060841__link3/B 0.3727 ns (at most 0.32), load_slew18863/A 0.3633 ns (at most 0.32)
+  SIGNOFF FAIL himachal_fc (not signed off): 25 passed; failed: ir, slack, record; open: mutants, electrical; not applicable: frozen, antenna, rebuilt, faults
 
-The clocks check passed all 16 items: register clock latency 514 ps at SS,
-skew 31.3 ps, port skew 21.0 ps and a clock slew of 27.6 ps at most. Setup
-met at TT (+80.6 ps) and FF (+127.7 ps) and in the shift mode (+501 ps).
-Sign-off's setup figure equals the layout tool's last one (-97.8 ps). The
-hold misses are single endpoints by 3 ps at most, and the slew misses sit on
-bucket chain links and a repair buffer on the longest band wires. Each
-stands in ``signoff/pending`` with its figure.
+Timing met in both modes at every corner:
 
-The whole run, ``signoff run -j 6 signoff/himachal_fc.toml --out
-build/signoff-top``, was started on the final layout after the bucket chain
-nets were renamed (its first start failed rtl, structure, crossings and
-equiv on them: ``Cannot add cell `\_060363__link1' because a signal with the
-same name was already created``). It read setup and hold a little
-differently from the timing run, on the same wires::
+.. list-table::
+   :header-rows: 1
 
-  fail setup/func/SS: -0.078115 ns (at least 0), u_bank4/rsp_bucket[437] to u_return_xbar.chain_b_bucket[437]$_DFF_P_/D; 238 of 21594 endpoints miss, by 2.911 ns in all
-  fail hold/shift/SS: -0.00304 ns (at least 0), scan_in[97] to u_bridge_core.key[97]$_DFFE_PP_/SI; 1 of 21719 endpoints miss
-  fail unlisted/func: 251 crossings with no [[crossing]] entry: scan_in[95] (asynchronous) to u_bank7.scan_in[11] (clk), u_bridge_core.bridge_acknowledge (clk) to u_bridge_ring.u_acknowledge_sync.first_stage (ring_clk), ...
+   * - mode
+     - corner
+     - setup (ps)
+     - hold (ps)
+   * - func
+     - SS
+     - +0.6
+     - +38.9
+   * - func
+     - TT
+     - +85.7
+     - +23.3
+   * - func
+     - FF
+     - +131.5
+     - +11.9
+   * - shift
+     - SS
+     - +503.9
+     - +38.9
+   * - shift
+     - TT
+     - +634.0
+     - +23.3
+   * - shift
+     - FF
+     - +703.8
+     - +11.9
 
-The crossings are the bridge's synchronizers and held words and the scan
-inputs of the banks' chains, which the configuration's [[crossing]] entries
-do not name yet. At 19:26, after 39 minutes, the run had passed lock, size,
-design, structure, equiv, bench, coverage, placement, gatesim, rtl, lvs,
-grid, parasitics, corners, macros and power, and failed crossings,
-electrical and slack. Still running were drc (in windows, 59 of them begun),
-the clocks check (17 minutes a session in the timing run), mutants, ir,
-routing, antenna and the rest; their verdicts and the final line are in
-``build/signoff-top/report.json`` once it ends, and are not recorded here.
+Slack failed only on its two pending rows, for setup and shift-mode hold,
+under which nothing failed any more; they are removed. The other misses::
+
+  fail slew/func/SS: 9 pins over; worst load_slew31284/A 0.3723 ns (at most 0.32), remap11847/B 0.3488 ns (at most 0.32)
+  fail drop/VDD: 3.9414 % (at most 2), 27.6 mV at clkbuf_7_21__f_clk (451.116, 149.85)
+  fail drop/VSS: 5.2951 % (at most 2), 37.1 mV at clkbuf_leaf_184_clk (542.592, 213.84)
+  fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  error run: runs/signoff.csv has no row for himachal_fc: run once with --record, and commit it
+
+The top draws 194.2 mW in the workload, 155 mW of it in the partitions, and
+the static drop with the supplies at the bumps averages 15.9 mV (2.3%) on
+VDD. The mesh of 1.6 um M8 and M9 straps at 21.6 um carries too little from
+bumps 100 um apart, so the drop needs wider or denser top straps, a change to
+the power grid and a new layout. DRC (3 of 3), LVS, routing, crossings,
+clocks (port skew 21.0 ps), coverage (97.7% of lines, 97.6% of branches),
+power and the rest passed. The top's figures are now in ``runs/signoff.csv``,
+taken from the run's report.
 
 Setup closure trials
 --------------------

@@ -16,3 +16,20 @@ hfc_bank,setup_slack_ns,0.045947
 hfc_bank,synth_cells,20067
 hfc_bank,timed_endpoints,20034
 hfc_bank,wire_length_um,230684
+himachal_fc,bench_cycles,43628
+himachal_fc,bench_insert_interval_cycles,28.8
+himachal_fc,bench_lookup_latency_cycles,11
+himachal_fc,bench_lookup_rate_pct,100
+himachal_fc,bench_occupancy_pct,90
+himachal_fc,cell_area_um2,9864.87
+himachal_fc,core_area_um2,198740
+himachal_fc,die_area_um2,198740
+himachal_fc,excepted_endpoints,892
+himachal_fc,exceptions,20
+himachal_fc,hold_slack_ns,0.01192
+himachal_fc,period_ns,0.8888
+himachal_fc,power_mw,194.243
+himachal_fc,setup_slack_ns,0.000573
+himachal_fc,synth_cells,48974
+himachal_fc,timed_endpoints,43552
+himachal_fc,wire_length_um,1.42875e+06

@@ -36,3 +36,6 @@ top-trial-7e,himachal_fc,detailed route extracted (repair to 100 ps left 3539 vi
 top-trial-7f,himachal_fc,repair to 40 ps on extracted wires (route left 1846 violations),,,,,1846,,,,,himachal_fc_routing.rst
 top-trial-7g,himachal_fc,repair on global routes by sizing then detailed route and repair on extracted wires,-42.40,-220.7,16.86,,0,,,,,himachal_fc_routing.rst
 top-trial-7h,himachal_fc,sizing-only round on the repaired routed layout,0.12,0.0,16.86,,0,,,,,himachal_fc_routing.rst
+bank-release-8,hfc_bank,whole sign-off from a clean checkout (SIGNOFF PASS),45.95,0.0,12.73,0,0,9367,23926,4452,,hfc_bank_routing.rst
+top-release-8,himachal_fc,whole sign-off from a clean checkout (ir and slew open),0.57,0.0,11.92,,0,144668,68221,9803,17313,himachal_fc_routing.rst
+top-flat-8,himachal_fc,flat timing of both levels (func SS),-37.31,,1.39,,,,,,,himachal_fc_routing.rst
