@@ -171,9 +171,11 @@ early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/pdn.odb
 	  --out $(BUILD)/signoff/himachal_fc.early
 
 # every level from a clean checkout to GDS, with its whole sign-off run and
-# the own checks: the partition first, since the top reads its views
+# the own checks: the partition first, since the top reads its views. The own
+# checks run whatever the sign-off's verdict, and the target ends with it.
 .PHONY: signoff
-signoff: signoff-top flat-timing top-checks
+signoff:
+	$(MAKE) signoff-top; status=$$?; $(MAKE) flat-timing top-checks && exit $$status
 
 # pictures of the placed levels, drawn by the open tools
 pictures: $(BANK)/place.odb $(TOP)/place.odb
