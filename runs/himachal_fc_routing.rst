@@ -385,7 +385,9 @@ bumps 100 um apart, so the drop needs wider or denser top straps, a change to
 the power grid and a new layout. DRC (3 of 3), LVS, routing, crossings,
 clocks (port skew 21.0 ps), coverage (97.7% of lines, 97.6% of branches),
 power and the rest passed. The top's figures are now in ``runs/signoff.csv``,
-taken from the run's report.
+taken from the run's report; ``signoff run signoff/himachal_fc.toml --only
+bench,size,record`` then passed record on the 7 figures that those checks
+give. The layout's figures are compared at the next whole run.
 
 Setup closure trials
 --------------------
