@@ -21,7 +21,7 @@ TOP_DELAY_STEP ?= 20
 TOP_GRT_ADJUSTMENT ?= 0.25
 TOP_GRT_REPAIR ?= 0
 TOP_ECO ?= 1
-TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 10
 
 # the partition's register insertion delay at the slow corner, which the
