@@ -4,4 +4,4 @@
 # area (RSZ-9933: 2.4 % of area for 1 % of period at -22 ps, with 37,000 um2
 # free); sizing adds no cells, so it is priced at ten times that here.
 set_opt_config -area_per_period 10
-repair_timing -setup -setup_margin 0 -sequence {size vt_swap}
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence {size vt_swap}
