@@ -28,3 +28,10 @@ $(TOP_FINAL)/himachal_fc.lef: $(TOP)/views.sig
 $(filter %.lib,$(TOP_ROUTED_VIEWS)) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/himachal_fc_$(corner).spef): \
   $(TOP_FINAL)/himachal_fc.lef ;
 views-top: $(TOP_ROUTED_VIEWS)
+
+# pin order, from the routed partition and its eight placements
+HANDOFF_PIN_ORDER := $(HANDOFF_BANK)/hfc_bank_pin_order.tsv
+$(HANDOFF_PIN_ORDER): $(BANK)/final.odb $(TOP)/final.odb scripts/pin_order.py
+	@mkdir -p $(@D)
+	python3 scripts/pin_order.py --def $(BANK)/final.def --top-def $(TOP)/final.def --block hfc_bank --out $@
+	$(call handoff_check,$@)
