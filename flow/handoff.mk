@@ -35,3 +35,17 @@ $(HANDOFF_PIN_ORDER): $(BANK)/final.odb $(TOP)/final.odb scripts/pin_order.py
 	@mkdir -p $(@D)
 	python3 scripts/pin_order.py --def $(BANK)/final.def --top-def $(TOP)/final.def --block hfc_bank --out $@
 	$(call handoff_check,$@)
+
+# port budgets: ports, directions and clocks of the routed partition in each
+# mode, budgets from the sign-off configuration
+$(BANK)/ports_%.tsv: $(BANK)/final.odb scripts/port_clocks.tcl constraints/hfc_bank_%.sdc
+	$(call layout,$(BANK_VIEW_ENV) LIB_FILES='$(LIB_FILES_SS)' MODE=$* SDC=constraints/hfc_bank_$*.sdc REPORT=$@,\
+	  scripts/port_clocks.tcl,$(@:.tsv=.log))
+	$(call handoff_check,$@)
+
+HANDOFF_BUDGETS := $(HANDOFF_BANK)/hfc_bank_port_budgets.tsv
+$(HANDOFF_BUDGETS): $(foreach mode,$(HANDOFF_MODES),$(BANK)/ports_$(mode).tsv) scripts/port_budgets.py \
+  signoff/hfc_bank.toml signoff/hfc_bank.limits.toml
+	@mkdir -p $(@D)
+	python3 scripts/port_budgets.py --config signoff/hfc_bank.toml --ports $(filter %.tsv,$^) --out $@
+	$(call handoff_check,$@)
