@@ -8,10 +8,20 @@ HANDOFF_BAD := $(BUILD)/handoff-bad
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-.PHONY: views-top
+.PHONY: handoff handoff-fails views-top
 
 # $(call handoff_check,FILES): every file there and not empty
 handoff_check = @for file in $(1); do test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; done
+
+# $(call handoff_copy,SOURCE)
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $(1) $@
+	$(call handoff_check,$@)
+endef
+
+# $(call handoff_compare,COMMITTED,REBUILT)
+handoff_compare = diff -u $(1) $(2)
 
 # top views, one session a corner, each with the routed partition's view of
 # that corner
@@ -28,6 +38,9 @@ $(TOP_FINAL)/himachal_fc.lef: $(TOP)/views.sig
 $(filter %.lib,$(TOP_ROUTED_VIEWS)) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/himachal_fc_$(corner).spef): \
   $(TOP_FINAL)/himachal_fc.lef ;
 views-top: $(TOP_ROUTED_VIEWS)
+
+# the partition's views write its parasitics too
+$(foreach corner,$(HANDOFF_CORNERS),$(BANK_FINAL)/hfc_bank_$(corner).spef): $(BANK_FINAL)/hfc_bank.lef ;
 
 # pin order, from the routed partition and its eight placements
 HANDOFF_PIN_ORDER := $(HANDOFF_BANK)/hfc_bank_pin_order.tsv
@@ -49,3 +62,61 @@ $(HANDOFF_BUDGETS): $(foreach mode,$(HANDOFF_MODES),$(BANK)/ports_$(mode).tsv) s
 	@mkdir -p $(@D)
 	python3 scripts/port_budgets.py --config signoff/hfc_bank.toml --ports $(filter %.tsv,$^) --out $@
 	$(call handoff_check,$@)
+
+# copies
+$(HANDOFF_BANK)/hfc_bank.v: $(BANK)/final.odb
+	$(call handoff_copy,$(BANK)/final.v)
+$(HANDOFF_TOP)/himachal_fc.v: $(TOP)/final.odb
+	$(call handoff_copy,$(TOP)/final.v)
+$(HANDOFF_BANK)/%: $(BANK_FINAL)/%
+	$(call handoff_copy,$<)
+$(HANDOFF_TOP)/%: $(TOP_FINAL)/%
+	$(call handoff_copy,$<)
+$(HANDOFF_BANK)/%.sdc: constraints/%.sdc
+	$(call handoff_copy,$<)
+$(HANDOFF_TOP)/%.sdc: constraints/%.sdc
+	$(call handoff_copy,$<)
+
+# the flat run is redone on every hand-off, so that its table belongs to the
+# layouts handed off
+$(HANDOFF_TOP)/himachal_fc_bank_slack.rst: flat-timing
+	$(call handoff_copy,runs/himachal_fc_bank_slack.rst)
+$(HANDOFF_TOP)/flat/%.tsv: flat-timing
+	$(call handoff_copy,$(TOP_FLAT)/$*.tsv)
+
+HANDOFF_FILES := \
+  $(addprefix $(HANDOFF_BANK)/,hfc_bank.v hfc_bank.gds hfc_bank.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),hfc_bank_$(corner).lib hfc_bank_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),hfc_bank_$(mode).sdc)) \
+  $(HANDOFF_PIN_ORDER) $(HANDOFF_BUDGETS) \
+  $(addprefix $(HANDOFF_TOP)/,himachal_fc.v himachal_fc.gds himachal_fc.lef \
+    $(foreach corner,$(HANDOFF_CORNERS),himachal_fc_$(corner).lib himachal_fc_$(corner).spef) \
+    $(foreach mode,$(HANDOFF_MODES),himachal_fc_$(mode).sdc) \
+    himachal_fc_bank_slack.rst $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,flat/$(mode)_$(corner).tsv)))
+
+# the rebuilt pin order and budgets must equal the committed ones
+handoff: $(HANDOFF_FILES)
+	@for name in pin_order port_budgets; do \
+	  $(call handoff_compare,handoff/hfc_bank_$$name.tsv,$(HANDOFF_BANK)/hfc_bank_$$name.tsv) \
+	  || { echo "handoff: the rebuilt hfc_bank_$$name.tsv differs from handoff/hfc_bank_$$name.tsv"; exit 1; }; \
+	done
+	python3 scripts/handoff_manifest.py $(HANDOFF) --out $(HANDOFF)/MANIFEST
+
+# the same compare against copies with one row changed, a pin moved by 1 nm
+# and an input budget 10 ps longer, which it must fail
+handoff-fails: $(HANDOFF_PIN_ORDER) $(HANDOFF_BUDGETS)
+	mkdir -p $(HANDOFF_BAD)
+	awk 'BEGIN { FS = OFS = "\t" } !/^#/ && ++row == 3 { $$6 = sprintf("%.3f", $$6 + 0.001) } { print }' \
+	  handoff/hfc_bank_pin_order.tsv > $(HANDOFF_BAD)/hfc_bank_pin_order.tsv
+	awk 'BEGIN { FS = OFS = "\t" } !/^#/ && $$4 == "timed" && !changed { $$7 += 10; changed = 1 } { print }' \
+	  handoff/hfc_bank_port_budgets.tsv > $(HANDOFF_BAD)/hfc_bank_port_budgets.tsv
+	@for name in pin_order port_budgets; do \
+	  $(call handoff_compare,$(HANDOFF_BAD)/hfc_bank_$$name.tsv,$(HANDOFF_BANK)/hfc_bank_$$name.tsv) \
+	    > $(HANDOFF_BAD)/$$name.diff; status=$$?; \
+	  changed=$$(grep -c '^[-+][^-+]' $(HANDOFF_BAD)/$$name.diff); \
+	  if [ $$status -eq 0 ]; then echo "the compare passed a changed hfc_bank_$$name.tsv"; exit 1; \
+	  elif [ $$status -eq 1 ] && [ "$$changed" -eq 2 ]; then \
+	    grep '^[-+][^-+]' $(HANDOFF_BAD)/$$name.diff; \
+	    echo "the compare failed on the changed hfc_bank_$$name.tsv, as it must"; \
+	  else cat $(HANDOFF_BAD)/$$name.diff; echo "the compare reached no verdict on hfc_bank_$$name.tsv"; exit 1; fi; \
+	done
