@@ -28,6 +28,10 @@ BANK_RTL ?= $(or $(call design_files,designs/hfc_bank.json),\
   rtl/hfc_pkg.sv $(wildcard rtl/hfc_bank*.sv) rtl/hfc_sram_256x128.sv rtl/hfc_clock_gate.sv)
 TOP_RTL ?= $(or $(call design_files,designs/himachal_fc.json),rtl/hfc_pkg.sv $(filter-out rtl/hfc_pkg.sv,$(wildcard rtl/*.sv)))
 
+# scripts that every layout stage reads; set ahead of the includes, whose
+# stamp lists take it at once
+FLOW_TOOLS := tools/tools.mk flow/common/libraries.tcl
+
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
@@ -55,8 +59,6 @@ endef
   check-floorplan check-placement-top check-floorplan-fails pictures model clean-flow FORCE
 
 all: place-bank place-top
-
-FLOW_TOOLS := tools/tools.mk flow/common/libraries.tcl
 
 # partition: synthesis
 $(BANK)/synth.sig: FORCE
