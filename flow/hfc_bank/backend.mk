@@ -1,11 +1,11 @@
 # partition back end: clock tree, routing, fill, GDS, views and own checks
 
 BANK_FINAL := $(BANK)/final
-BANK_BACK_TOOLS := $(FLOW_TOOLS) flow/hfc_bank/corners.tcl flow/common/parasitics.tcl \
-  constraints/hfc_bank_func.sdc $(BANK)/backend.settings
+BANK_BACK_TOOLS := $(FLOW_TOOLS) flow/common/corners.tcl flow/common/post_cts.tcl flow/hfc_bank/scan_enable.tcl \
+  flow/common/parasitics.tcl constraints/hfc_bank_func.sdc $(BANK)/backend.settings
 
 # both timing corners in one session, setup at SS and hold at FF
-BANK_BACK_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(BANK) ADDITIONAL_LEFS='$(MACRO_LEFS)' \
+BANK_BACK_ENV = $(LAYOUT_ENV) DESIGN_NAME=hfc_bank MAX_ROUTING_LAYER=M6 RESULTS_DIR=$(BANK) ADDITIONAL_LEFS='$(MACRO_LEFS)' \
   LIB_FILES_SLOW='$(LIB_FILES_SS)' LIB_FILES_FAST='$(LIB_FILES_FF)' \
   HOLD_MARGIN=$(BANK_HOLD_MARGIN)
 
@@ -29,7 +29,7 @@ $(BANK)/backend.settings: FORCE
 
 # clock tree, timing repair at both corners
 $(BANK)/cts.sig: $(BANK)/place.odb $(BANK)/backend.settings FORCE
-	$(call stamp,$< flow/hfc_bank/cts.tcl $(BANK_BACK_TOOLS))
+	$(call stamp,$< flow/hfc_bank/cts.tcl flow/common/cts_repair.tcl $(BANK_BACK_TOOLS))
 $(BANK)/cts.odb: $(BANK)/cts.sig
 	$(call layout,$(BANK_BACK_ENV) CTS_MAX_SKEW=$(BANK_MAX_SKEW) SRAM_CLOCK_GATE=$(BANK_SRAM_CLOCK_GATE),flow/hfc_bank/cts.tcl,$(BANK)/cts.log)
 cts-bank: $(BANK)/cts.odb
@@ -50,16 +50,16 @@ route-bank: $(BANK)/route.odb
 
 # timing repair on the extracted routed layout
 $(BANK)/eco.sig: $(BANK)/route.odb $(BANK)/backend.settings FORCE
-	$(call stamp,$< flow/hfc_bank/eco.tcl $(BANK_BACK_TOOLS))
+	$(call stamp,$< flow/hfc_bank/eco.tcl flow/common/eco.tcl $(BANK_BACK_TOOLS))
 $(BANK)/eco.odb: $(BANK)/eco.sig
 	$(call layout,$(BANK_BACK_ENV),flow/hfc_bank/eco.tcl,$(BANK)/eco.log)
 eco-bank: $(BANK)/eco.odb
 
-# fill, final database, DEF and netlist
+# fill, final database, DEF, netlist and parasitics
 $(BANK)/final.sig: $(BANK)/eco.odb $(BANK)/backend.settings FORCE
-	$(call stamp,$< flow/hfc_bank/final.tcl $(BANK_BACK_TOOLS))
+	$(call stamp,$< flow/common/final.tcl $(BANK_BACK_TOOLS))
 $(BANK)/final.odb: $(BANK)/final.sig
-	$(call layout,$(BANK_BACK_ENV),flow/hfc_bank/final.tcl,$(BANK)/final.log)
+	$(call layout,$(BANK_BACK_ENV) FINAL_SOURCE=eco,flow/common/final.tcl,$(BANK)/final.log)
 final-bank: $(BANK)/final.odb
 
 # abstract views of the routed partition, one session a corner

@@ -2,11 +2,13 @@
 
 TOP_FINAL := $(TOP)/final
 BANK_ROUTED := $(BANK)/final
-TOP_BACK_TOOLS := $(FLOW_TOOLS) flow/himachal_fc/corners.tcl flow/himachal_fc/scan_enable.tcl flow/himachal_fc/balance.tcl \
-  flow/common/parasitics.tcl constraints/himachal_fc_func.sdc $(TOP)/backend.settings
+TOP_BACK_TOOLS := $(FLOW_TOOLS) flow/common/corners.tcl flow/himachal_fc/corners.tcl flow/common/post_cts.tcl \
+  flow/himachal_fc/scan_enable.tcl flow/himachal_fc/balance.tcl flow/common/parasitics.tcl \
+  constraints/himachal_fc_func.sdc $(TOP)/backend.settings
 
 # both timing corners in one session, each with the routed partition's view
-TOP_BACK_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(TOP) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' \
+TOP_BACK_ENV = $(LAYOUT_ENV) DESIGN_NAME=himachal_fc MAX_ROUTING_LAYER=M7 RESULTS_DIR=$(TOP) \
+  ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' \
   LIB_FILES_SLOW='$(LIB_FILES_SS) $(BANK_ROUTED)/hfc_bank_SS.lib' \
   LIB_FILES_FAST='$(LIB_FILES_FF) $(BANK_ROUTED)/hfc_bank_FF.lib' \
   HOLD_MARGIN=$(TOP_HOLD_MARGIN) BANK_INSERTION=$(bank_insertion) DELAY_BUFFER=$(TOP_DELAY_BUFFER) DELAY_STEP=$(TOP_DELAY_STEP)
@@ -40,7 +42,7 @@ $(TOP)/backend.settings: FORCE
 
 # trunk, register trees, balance, timing repair at both corners
 $(TOP)/cts.sig: $(TOP)/place.odb $(BANK_ROUTED)/hfc_bank.lef $(TOP)/backend.settings FORCE
-	$(call stamp,$< flow/himachal_fc/cts.tcl $(BANK_ROUTED)/hfc_bank_SS.lib $(BANK_ROUTED)/hfc_bank_FF.lib $(TOP_BACK_TOOLS))
+	$(call stamp,$< flow/himachal_fc/cts.tcl flow/common/cts_repair.tcl $(BANK_ROUTED)/hfc_bank_SS.lib $(BANK_ROUTED)/hfc_bank_FF.lib $(TOP_BACK_TOOLS))
 $(TOP)/cts.odb: $(TOP)/cts.sig
 	@test -n "$(bank_insertion)" || { echo "no insertion delay in $(BANK_ROUTED)/clock_SS.tsv"; exit 1; }
 	$(call layout,$(TOP_BACK_ENV) CTS_MAX_SKEW=$(TOP_MAX_SKEW) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
@@ -74,9 +76,9 @@ eco-top: $(TOP)/eco.odb
 # layout or, with TOP_ECO=0, straight from detailed routing
 TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),eco,route)
 $(TOP)/final.sig: $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP)/backend.settings FORCE
-	$(call stamp,$< flow/himachal_fc/final.tcl $(TOP_BACK_TOOLS))
+	$(call stamp,$< flow/common/final.tcl $(TOP_BACK_TOOLS))
 $(TOP)/final.odb: $(TOP)/final.sig
-	$(call layout,$(TOP_BACK_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE),flow/himachal_fc/final.tcl,$(TOP)/final.log)
+	$(call layout,$(TOP_BACK_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE),flow/common/final.tcl,$(TOP)/final.log)
 final-top: $(TOP)/final.odb
 
 # GDS: the routed DEF with the kit's cell layouts and the routed partition's

@@ -1,16 +1,2 @@
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-  read_lef $lef
-}
-
-# slow corner for setup, fast corner for hold, each with the routed
-# partition's view of that corner
-define_corners slow fast
-foreach lib $::env(LIB_FILES_SLOW) {
-  read_liberty -corner slow $lib
-}
-foreach lib $::env(LIB_FILES_FAST) {
-  read_liberty -corner fast $lib
-}
-
-set_thread_count 8
+# kept for eco.tcl until it sources flow/common/corners.tcl itself
+source flow/common/corners.tcl
