@@ -21,6 +21,8 @@ module bank_reset_tb;
   logic        rsp_credit;
   logic        rsp_clearing;
 
+  // kept apart from top_reset_tb.sv: one clock and one reset, and the
+  // outputs are checked from the second edge in reset on
   hfc_bank dut (
     .clk               (clk),
     .rst_n             (rst_n),

@@ -12,6 +12,8 @@ module bank_scan_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+  // kept apart from top_scan_tb.sv: twelve chains on one clock, with the
+  // partition's ports
   hfc_bank dut (
     .clk               (clk),
     .rst_n             (1'b0),

@@ -25,6 +25,8 @@ module top_reset_tb;
   logic        ring_out_valid;
   logic [15:0] ring_out_data;
 
+  // kept apart from bank_reset_tb.sv: two clock domains, each reset
+  // asserted between edges and checked after its release
   himachal_fc dut (
     .clk            (clk),
     .rst_n          (rst_n),

@@ -16,6 +16,8 @@ module top_scan_tb;
   logic [CHAINS-1:0] scan_in = '0;
   wire [CHAINS-1:0] scan_out;
 
+  // kept apart from bank_scan_tb.sv: chains on two clocks, and a failing
+  // chain is reported with the length it shifts as
   himachal_fc dut (
     .clk            (clk),
     .rst_n          (1'b1),
