@@ -90,7 +90,7 @@ gpl-bank: $(BANK)/gpl.odb
 
 # partition: repair and detailed placement
 $(BANK)/place.sig: $(BANK)/gpl.odb FORCE
-	$(call stamp,$< flow/hfc_bank/place.tcl flow/common/parasitics.tcl constraints/hfc_bank_func.sdc $(FLOW_TOOLS))
+	$(call stamp,$< flow/hfc_bank/place.tcl flow/common/place_results.tcl flow/common/parasitics.tcl constraints/hfc_bank_func.sdc $(FLOW_TOOLS))
 $(BANK)/place.odb: $(BANK)/place.sig
 	$(call layout,$(BANK_ENV),flow/hfc_bank/place.tcl,$(BANK)/place.log)
 place-bank: $(BANK)/place.odb $(BANK)/hfc_bank.lef
@@ -138,7 +138,7 @@ pdn-top: $(TOP)/pdn.odb
 
 # top: global placement, scan chains, repair and detailed placement
 $(TOP)/place.sig: $(TOP)/pdn.odb FORCE
-	$(call stamp,$< $(TOP_VIEWS) flow/himachal_fc/place.tcl flow/himachal_fc/fences.tcl flow/common/parasitics.tcl scripts/scan_stitch.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
+	$(call stamp,$< $(TOP_VIEWS) flow/himachal_fc/place.tcl flow/common/place_results.tcl flow/himachal_fc/fences.tcl flow/common/parasitics.tcl scripts/scan_stitch.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
 $(TOP)/place.odb: $(TOP)/place.sig
 	$(call layout,$(TOP_ENV),flow/himachal_fc/place.tcl,$(TOP)/place.log)
 place-top: $(TOP)/place.odb
