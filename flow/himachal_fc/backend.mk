@@ -2,7 +2,7 @@
 
 TOP_FINAL := $(TOP)/final
 BANK_ROUTED := $(BANK)/final
-TOP_BACK_TOOLS := $(FLOW_TOOLS) flow/common/corners.tcl flow/himachal_fc/corners.tcl flow/common/post_cts.tcl \
+TOP_BACK_TOOLS := $(FLOW_TOOLS) flow/common/corners.tcl flow/common/post_cts.tcl \
   flow/himachal_fc/scan_enable.tcl flow/himachal_fc/balance.tcl flow/common/parasitics.tcl \
   constraints/himachal_fc_func.sdc $(TOP)/backend.settings
 
@@ -66,7 +66,7 @@ route-top: $(TOP)/route.odb
 
 # timing repair on the extracted routed layout
 $(TOP)/eco.sig: $(TOP)/route.odb $(TOP)/backend.settings FORCE
-	$(call stamp,$< flow/himachal_fc/eco.tcl flow/himachal_fc/port_registers.tcl tools/eco_sizing.tcl $(TOP_BACK_TOOLS))
+	$(call stamp,$< flow/himachal_fc/eco.tcl flow/common/eco.tcl flow/himachal_fc/port_registers.tcl tools/eco_sizing.tcl $(TOP_BACK_TOOLS))
 $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call layout,$(TOP_BACK_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SIZING=tools/eco_sizing.tcl,flow/himachal_fc/eco.tcl,$(TOP)/eco.log)

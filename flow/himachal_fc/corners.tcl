@@ -1,2 +1,0 @@
-# kept for eco.tcl until it sources flow/common/corners.tcl itself
-source flow/common/corners.tcl
