@@ -1,7 +1,7 @@
 Top closure
 ===========
 
-This record follows the first full pass (``runs/himachal_fc_routing.rst``)
+This record follows the first full pass (run record Top back end)
 class by class: the static drop at the bumps, slew, the clock balance and flat
 timing, and the two RTL changes after freeze. Figures name the run that made
 them; run names match ``runs/table.csv``.
