@@ -128,9 +128,13 @@ BANK_CLOCK_LIMITS = --min-insertion 50 --max-insertion 300 --max-skew 30
 bank_clock_report = $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS)' LIB_FILES='$(LIB_FILES_$(1))' \
   DEF=$(2) SDC=constraints/hfc_bank_func.sdc SPEF=$(3) CORNER=$(1) REPORT=$(4) \
   openroad -exit -no_init scripts/clock_report.tcl > $(4:.tsv=.log) 2>&1 || { tail -5 $(4:.tsv=.log); exit 1; }
-check-bank-clock: $(BANK_VIEWS)
+# the top's clock tree stage reads the insertion delay from these reports
+BANK_CLOCK_REPORTS := $(foreach corner,SS TT FF,$(BANK_FINAL)/clock_$(corner).tsv)
+$(BANK_FINAL)/clock_SS.tsv: $(BANK_VIEWS) scripts/clock_report.tcl scripts/clock_session.tcl
 	$(foreach corner,SS TT FF,$(call bank_clock_report,$(corner),$(BANK)/final.def,$(BANK_FINAL)/hfc_bank_$(corner).spef,$(BANK_FINAL)/clock_$(corner).tsv);)
-	python3 scripts/check_clock.py $(BANK_CLOCK_LIMITS) $(foreach corner,SS TT FF,$(BANK_FINAL)/clock_$(corner).tsv)
+$(filter-out %_SS.tsv,$(BANK_CLOCK_REPORTS)): $(BANK_FINAL)/clock_SS.tsv ;
+check-bank-clock: $(BANK_CLOCK_REPORTS)
+	python3 scripts/check_clock.py $(BANK_CLOCK_LIMITS) $(BANK_CLOCK_REPORTS)
 
 # the placed partition has no tree yet, so the check must fail on it
 check-bank-clock-fails: $(BANK)/place.odb

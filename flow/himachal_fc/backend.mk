@@ -32,7 +32,9 @@ bank_insertion = $(shell awk -F'\t' '$$2 == "insertion_mean_ps" { print $$3 }' $
 
 TOP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) \
   $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(bank_insertion)
-$(TOP)/backend.settings: FORCE
+# written after the partition's clock reports, whose insertion delay it
+# holds: a parallel build otherwise reached the tree with none
+$(TOP)/backend.settings: $(BANK_ROUTED)/clock_SS.tsv FORCE
 	@mkdir -p $(@D)
 	@echo '$(TOP_SETTINGS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
