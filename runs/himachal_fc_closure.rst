@@ -418,3 +418,113 @@ Sign-off's voltages put the partitions' supply pins 3.8 to 4.3 mV down on
 VDD and 5.2 to 6.4 mV up on VSS (13.9 to 21.6 mV and 21.8 to 35.1 mV on the
 first grid), so the mesh now takes about half of the worst drop and the
 band's own straps and rails the rest, near the engine at the east end.
+
+Port budgets at the top's ports
+-------------------------------
+
+Sign-off of top-closure-10d left the lookup inputs 2.2 ps short at SS, and
+flat timing missed the ports by more. Three causes were read from the paths
+of that layout:
+
+- Surplus hold buffers. Each lookup input carried seven hold buffers (about
+  20 ps each at SS, 9.5 ps at FF) and still had 40 ps of hold slack at FF on
+  the routed layout, the same in a session with one corner loaded as with
+  both. Four of the seven cost 80 ps of setup at SS for nothing.
+- Early port registers. The lookup port's registers sat on nine clock
+  leaves that arrived 17 to 35 ps ahead of the mean clock arrival that the
+  input budget counts from.
+- No common clock path in flat timing. With both levels flat, the register
+  that the budgets count from is a partition's register. Its clock leaves the
+  port through the trunk and shares no cell with the top's tree, so a port
+  path keeps the full 5% derate on both branches. On ``result_valid`` the
+  layout session credited 60.1 ps of common path at SS (hold +51.9 ps) where
+  flat timing read -26.0 ps.
+
+The ECO now does three things in turn, each on extracted wires:
+
+1. It gives each clock leaf whose port registers arrive 8 ps or more ahead
+   of the mean a delay buffer for those registers alone, sized by trying
+   each buffer strength on the routed wires.
+2. After the timing repair, it takes hold buffers off every path with less
+   than 20 ps of setup slack, from the start side, while each endpoint
+   behind them keeps the hold repair's 10 ps margin.
+3. With the common-path credit switched off, it puts a buffer beside each
+   core output's pin at a time until the output's hold has 20 ps at SS and
+   5 ps at FF, as long as its setup keeps 20 ps.
+
+Its repair and sizing also close with 5 ps of setup in hand, since the
+layout tool's extraction read up to 3 ps apart from sign-off's, and the
+electrical rounds go on until no net is over a limit (up to five rounds).
+
+Each trial ran the ECO and the stages after it on the routed layout of
+top-closure-10d, whose route stage the later scripts rebuild byte for byte
+(run record Shared layout scripts of both levels). Slacks are sign-off's (``signoff run --only
+slack,electrical`` with its own ``--out``) unless marked as the layout
+tool's. Flat figures are the own flat timing (func mode; shift mode gives the
+same hold figures).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - result
+   * - top-trial-11a
+     - port registers aligned from 20 ps early (3 leaves, 44 registers);
+       hold buffers taken off ahead of the repair (315)
+     - setup -0.26 ps on ``lookup_key[40]`` alone, hold +12.2 ps,
+       electrical and clocks pass. The repair put the hold buffers back
+       (480 new). Flat: setup -9.6 ps, hold -25.8 ps at SS and -10.3 ps at
+       FF on the result outputs. Own clock report: a port register 36.0 ps
+       from the port registers' mean
+   * - top-trial-11b
+     - 11a with 5 ps of setup margin in the repair and sizing, and up to
+       five electrical rounds
+     - layout tool: -0.46 ps, the lookup inputs at +0.1 ps with five BUFx2
+       each and 30 ps of hold slack at FF; not signed off
+   * - top-trial-11c
+     - 11b with the hold buffers taken off after the repair (193), and port
+       registers aligned from 8 ps early (9 leaves, 135 registers, each
+       buffer within 2.7 to 8.1 ps of the mean)
+     - setup +6.8 ps, hold +12.2 ps, electrical passes. Flat: setup -0.1 ps
+       into ``u_lookup_port.port_action[3]``, hold -26.7 ps at SS and
+       -11.4 ps at FF on the result outputs. Own clock report: port
+       registers within 21.0 ps of their mean at SS
+   * - top-trial-11d
+     - 11c with the core outputs padded (31 buffers on 20 outputs)
+     - setup +6.8 ps, hold +12.2 ps, electrical passes. Flat: hold +9.5 ps
+       at SS and +5.4 ps at FF; setup -0.5 ps into
+       ``u_lookup_port.port_action[3]``, whose five hold buffers stayed
+       with 23.4 ps of hold slack at FF against the 15 ps that the trim then
+       kept. Own clock report: port registers within 21.1, 24.6 and 25.5 ps
+       of their mean at SS, TT and FF
+   * - top-trial-11f
+     - 11d with the ECO timed on the open extractor's parasitics (a side
+       branch, not in the release)
+     - the balance read the gap at -22.7, +20.4, -13.2 and +20.7 ps after
+       each of three delay buffers, each step about 40 ps; stopped in the
+       ECO
+   * - top-release-1.0
+     - 11d with the trim going down to the hold repair's margin (196 hold
+       buffers off), from a clean checkout of commit ``d134a69``
+     - SIGNOFF PASS: setup +6.8 ps at func SS, hold +7.6 ps (TT), electrical
+       and clocks pass (port skew 37.8 ps). Flat: setup +4.2 ps on
+       ``result_error``, hold +9.6 ps at SS and +5.4 ps at FF, the lookup
+       inputs met. Own clock report: port registers within 21.1, 24.6 and
+       25.5 ps of their mean at SS, TT and FF
+
+The balance of the two register groups stays open. Flat timing of
+top-release-1.0 puts the mean clock arrival at 538.3 ps at the top's
+registers and 569.9 ps at the partitions' at SS (307.8 and 313.6 ps at FF),
+and at 563.2 ps over all registers. The ECO balances the groups on the
+layout session's figures, where the top's registers read 562.0 ps (own clock
+report) and the partitions' registers are taken as their pin arrival plus
+the partition's own insertion delay of 221.8 ps. In place, flat timing reads
+that insertion 12.5 ps shorter, and the layout session reads the top's
+registers 23.7 ps later than flat timing does; trial 11f, with the open
+extractor in the layout session too, still read them there, so the
+extraction is not the cause, and the cause is not yet found. With a delay
+buffer worth 32 to 43 ps, the balance also cannot land closer than half a
+step. The ports meet flat all the same, since the port-register alignment,
+the trim and the output padding leave margin for the later mean that flat
+timing takes. The item is in ``signoff/pending``.

@@ -51,3 +51,12 @@ top-flat-10d,himachal_fc,flat timing of both levels (func SS setup; hold at SS),
 top-trial-10e,himachal_fc,10d with port registers moved to the mean and the balance taken midway; one slew pin left,-0.18,-0.57,7.39,,0,,,,,himachal_fc_closure.rst
 top-trial-10f,himachal_fc,10e with a learned balance step and five electrical rounds; two nets over a limit left,-0.94,-3.06,10.32,,0,,,,,himachal_fc_closure.rst
 bank-closure-10,hfc_bank,whole sign-off of the release layout with the views rewritten with their derates (SIGNOFF PASS),,,,,0,,,,,hfc_bank_routing.rst
+top-trial-11a,himachal_fc,ECO aligns port registers 20 ps early and takes hold buffers off ahead of the repair; sign-off slack and electrical,-0.26,-0.26,12.24,,0,,,,,himachal_fc_closure.rst
+top-trial-11b,himachal_fc,11a with 5 ps setup margin and up to five electrical rounds (layout tool's figures),-0.46,-0.46,12.59,,0,,,,,himachal_fc_closure.rst
+top-trial-11c,himachal_fc,11b with the hold-buffer trim after the repair and alignment from 8 ps early; sign-off slack and electrical,6.77,,12.24,,0,,,,,himachal_fc_closure.rst
+top-trial-11d,himachal_fc,11c with the core outputs padded for flat hold; sign-off slack and electrical,6.77,,12.24,,0,,,,,himachal_fc_closure.rst
+top-flat-11d,himachal_fc,flat timing of both levels on top-trial-11d (func SS setup; hold at FF),-0.49,,5.43,,,,,,,himachal_fc_closure.rst
+top-trial-11f,himachal_fc,11d with the ECO on the open extractor's parasitics; the balance flipped three times (stopped),,,,,,,,,,himachal_fc_closure.rst
+bank-release-1.0,hfc_bank,make signoff from a clean checkout of d134a69 (SIGNOFF PASS),45.95,,12.73,,0,3679,20054,,,release_1_0.rst
+top-release-1.0,himachal_fc,make signoff from a clean checkout of d134a69 (SIGNOFF PASS),6.77,,7.62,,0,10228,51018,,,release_1_0.rst
+top-flat-1.0,himachal_fc,flat timing of both levels on top-release-1.0 (func SS setup; hold at FF),4.25,,5.43,,,,,,,himachal_fc_bank_slack.rst

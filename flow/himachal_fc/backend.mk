@@ -102,6 +102,8 @@ picture-top: $(TOP)/final.odb
 	QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' DEF=$(TOP)/final.def \
 	  PICTURE=runs/himachal_fc_routed.png RESOLUTION=0.27 openroad -exit flow/common/picture.tcl \
 	  > $(BUILD)/pictures/himachal_fc_routed.log 2>&1
+	# the small copy that the README shows
+	convert runs/himachal_fc_routed.png -resize 640x runs/himachal_fc_routed_small.png
 
 # own checks
 # insertion delay, skew and balance of the top's clocks at each corner, with
