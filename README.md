@@ -11,91 +11,81 @@ displacement engine at the east end inserts learned flows, kicks residents
 along two-level breadth-first paths, and serves installs, deletes and
 hit-bitmap reads from a 16-bit register ring.
 
-![Placed top level: eight partitions in two rows around the band](runs/himachal_fc_placed_small.png)
+![Routed top level: eight partitions in two rows around the band](runs/himachal_fc_routed_small.png)
 
-The top level after placement: the north row holds table A (banks 0 to 3,
-R0), the south row table B (banks 4 to 7, MX), and the band between them the
-lookup port and hashes at the west end, the ring station in the middle and
-the return chains, merge and engine at the east end. The routed top of
-`top-closure-10d` is in `runs/himachal_fc_routed.png` (`make picture-top`).
+The routed top level of release 1.0: the north row holds table A (banks 0 to
+3, R0), the south row table B (banks 4 to 7, MX), and the band between them
+the lookup port and hashes at the west end, the ring station in the middle
+and the return chains, merge and engine at the east end. The full picture is
+`runs/himachal_fc_routed.png` (`make picture-top`).
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at `079c9e0` and has
-since changed twice for reasons the plan gives (section RTL freeze): the ring
-station holds its ring outputs low from the moment `ring_rst_n` falls, and
-the return crossbar's bank chains are written in the RTL rather than rebuilt
-in the layout. The top's grid, clock balance, ECO and the partition's timing
-views were changed to close the first full pass's misses (run record Top
-closure).
+Release 1.0 is commit `d134a69`, tagged `v1.0`. One `make signoff` and one
+`make handoff` from a clean checkout of that commit built both levels from
+the RTL to GDS and to their hand-off views (run record Release 1.0, in
+`runs/release_1_0.rst`).
 
-The top's figures below come from the whole sign-off of layout
-`top-closure-10d` (flow, RTL and constraints of commit `a432054`), built on
-the partition's release layout of `744f76b`, whose GDS and RTL have not
-changed, with its views rewritten to keep their derates. These runs were
-made by make from committed files in build folders that kept earlier stages,
-not by one `make signoff` from a clean checkout. The later commits change
-records, documents and the order of the own checks in `make signoff`, and
-build the same layout.
+- Both levels are signed off: SIGNOFF PASS at `hfc_bank` (29 checks passed)
+  and at `himachal_fc` (30 checks passed), by the machine's `signoff`
+  command. Only its SIGNOFF PASS counts as signed off.
+- Flat timing of both levels, in both modes at SS and FF, meets: worst setup
+  +4.2 ps, worst hold +5.4 ps. Every bank's request and return paths meet
+  (`runs/himachal_fc_bank_slack.rst`).
+- Every own check passes: scan shift through all chains, the four-state
+  reset runs, cells, pins, chains and both levels' clock reports.
+- Open: the top's registers and the partitions' registers are not balanced
+  as the plan asks. Flat timing puts their mean clock arrivals 31.6 ps apart
+  at SS (5.8 ps at FF). The ports and the bank paths meet all the same. The
+  item, its cause and the attempts are in `signoff/pending` and the run
+  record Top closure.
+- Figures that rest on the SRAM's typical-only abstract model (SRAM timing,
+  power and static drop) are estimates.
 
-- The partition signs off: SIGNOFF PASS in its release run, and again on
-  this build (`bank-closure-10`, see the table).
-- The top passes 26 checks, among them DRC, LVS, routing, equivalence,
-  crossings, clocks, mutants (27 of 30) and electrical (no pin over a slew
-  or capacitance limit). Setup at func SS misses by 2.2 ps on seven lookup
-  inputs (open in `signoff/pending`); hold, the other corners and shift mode
-  meet. The whole run failed levels and record only because the partition's
-  run was not yet in its build folder; after it, levels passed, power read
-  194.2 mW and the static drop 1.17% (VDD) and 1.11% (VSS) against 2.0%, and
-  the run's figures are recorded in `runs/signoff.csv`.
-- Flat timing of both levels (own script) meets on every bank's request and
-  return paths, and misses on the ports: setup -11.9 ps on the lookup inputs
-  at SS, hold -26.1 ps on the result outputs at SS and -10.3 ps at FF. The
-  port registers arrive up to 41.9 ps from their mean, where the plan allows
-  30 ps (own clock report). These are open in `signoff/pending`.
-- The top's own scan, reset, cell, pin and chain checks pass on this layout.
+The figures below come from the release run unless a row names another run.
+The commits after `d134a69` change only records, documents, the pending list
+and the picture target.
 
 | target (specification) | limit | measured | run (runs/) | commit |
 |---|---|---|---|---|
-| lookup latency, every bank | 11 cycles | 11 | bench `workload` in `top-closure-10d` | a432054 |
-| lookup rate | 100% | 100% | bench `workload` in `top-closure-10d` | a432054 |
-| insert interval at 90% occupancy | at most 64 cycles | 28.8 cycles | bench `workload` in `top-closure-10d` | a432054 |
-| occupancy reached through learned misses | at least 90% | 90% | bench `workload` in `top-closure-10d` | a432054 |
-| workload length | under 50,000 cycles | 43,628 | bench `workload` in `top-closure-10d` | a432054 |
-| bench figures of the routed netlist | the goals above | latency 11, rate 100%, insert interval 28.8 to 45.1 cycles, occupancy 90.0 to 90.1%, 42,980 to 44,438 cycles over four start states, the same as the synthesized netlist | gate-level runs in `top-closure-10d` (run record Top closure) | a432054 |
-| testbench mutants, partition | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `bank-release-8` | 744f76b |
-| testbench mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `top-closure-10d` | a432054 |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS | `bank-release-8`, `bank-closure-10` | 744f76b, a432054 |
-| partition setup slack, SS with OCV | at least 0 | +45.9 ps (routed, extracted) | `bank-release-8`, hfc_bank_routing.rst | 744f76b |
-| partition hold slack, FF | at least 0 | +12.7 ps | `bank-release-8` | 744f76b |
-| partition utilization | 54% | 55.9% | `check-bank-cells` in `bank-release-8` | 744f76b |
-| partition static drop | at most 1.0% | 0.43% with each SRAM at 2.0 mW (estimate) | `bank-release-8`, hfc_bank_routing.rst | 744f76b |
-| partition coverage | 90% of lines and branches | 100% of 151 lines and 100% of 58 branches | `bank-release-8` | 744f76b |
-| top coverage | 90% of lines and branches | 97.9% of lines, 97.7% of branches | `top-closure-10d` | a432054 |
-| top crossings | every crossing listed with its scheme | passed | `top-closure-10d` | a432054 |
-| top equivalence, RTL to routed netlist | proved | passed, bank chains in the RTL | `top-closure-10d` | a432054 |
-| partition size | about 20,000 cells | 20,067 synthesized, 23,926 routed | `bank-release-8` | 744f76b |
-| SLVT share | at most 35% | 0% in the partition and in the top | `check-bank-cells`, `check-top-cells` | a432054 |
-| partition skew and insertion, SS | | 12.1 ps, 222 ps | `check-bank-clock` in `bank-release-8` | 744f76b |
-| top setup slack, routed and extracted, SS | at least 0 | -2.2 ps on 7 lookup inputs (open); +71.1 ps at TT, +109.0 ps at FF | `top-closure-10d` | a432054 |
-| top hold slack | at least 0 | +12.2 ps (FF) | `top-closure-10d` | a432054 |
-| flat setup slack of both levels, func SS | at least 0 | -11.9 ps on the lookup inputs (open); every bank's request and return paths meet, per-bank table in himachal_fc_bank_slack.rst | `top-flat-10d` | a432054 |
-| flat hold slack of both levels | at least 0 | -26.1 ps at SS and -10.3 ps at FF on the result outputs (open) | `top-flat-10d` | a432054 |
-| top slew and capacitance | at most 320 ps, Liberty's limits | no pin over | `top-closure-10d` | a432054 |
-| top static drop, bumps on a 100 um grid per rail | at most 2.0% | VDD 1.17% (8.2 mV), VSS 1.11% (7.8 mV) with each partition at 19.4 mW and each SRAM at 2.0 mW (estimate) | `top-closure-10d`, `--only size,placement,levels,power,ir,record` after `bank-closure-10` | a432054 |
-| top router violations | 0 | 0 | `top-closure-10d` | a432054 |
-| top port registers from their mean, SS | within 30 ps | 41.9 ps (open); sign-off's port skew 39.0 ps against its 44.4 ps | `check-top-clock`, `top-closure-10d` | a432054 |
-| top skew and insertion, SS | | 59.8 ps, 562 ps | `check-top-clock` | a432054 |
-| top balance, SS | top and partition registers together | top registers 20.8 ps ahead of the partitions' | `check-top-clock` | a432054 |
-| top size | about 49,000 cells (plan, corrected) | 51,195 synthesized | `top-closure-10d` | a432054 |
+| lookup latency, every bank | 11 cycles | 11 | bench `workload` in `top-release-1.0` | d134a69 |
+| lookup rate | 100% | 100% | bench `workload` in `top-release-1.0` | d134a69 |
+| insert interval at 90% occupancy | at most 64 cycles | 28.8 cycles | bench `workload` in `top-release-1.0` | d134a69 |
+| occupancy reached through learned misses | at least 90% | 90% | bench `workload` in `top-release-1.0` | d134a69 |
+| workload length | under 50,000 cycles | 43,628 | bench `workload` in `top-release-1.0` | d134a69 |
+| bench figures of the routed netlist | the goals above | latency 11, rate 100%, insert interval 28.8 to 45.1 cycles, occupancy 90.0 to 90.1%, 42,980 to 44,438 cycles over four start states, the same as the synthesized netlist | gate-level runs in `top-release-1.0` (run record Release 1.0) | d134a69 |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `bank-release-1.0` | d134a69 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-release-1.0` | d134a69 |
+| testbench mutants, partition | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `bank-release-1.0` | d134a69 |
+| testbench mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `top-release-1.0` | d134a69 |
+| partition setup slack, SS with OCV | at least 0 | +45.9 ps (routed, extracted) | `bank-release-1.0` | d134a69 |
+| partition hold slack | at least 0 | +12.7 ps (FF) | `bank-release-1.0` | d134a69 |
+| top setup slack, routed and extracted, func SS | at least 0 | +6.8 ps; +89.5 ps at TT, +129.1 ps at FF, +508.6 ps in shift mode at SS | `top-release-1.0` | d134a69 |
+| top hold slack | at least 0 | +7.6 ps (TT); +8.9 ps at SS, +10.3 ps at FF | `top-release-1.0` | d134a69 |
+| flat setup slack of both levels, both modes | at least 0 | +4.2 ps (`result_error`, func SS) | `top-flat-1.0` | d134a69 |
+| flat hold slack of both levels, both modes | at least 0 | +9.6 ps at SS, +5.4 ps at FF | `top-flat-1.0` | d134a69 |
+| partition utilization | 54% | 55.9% | `check-bank-cells` in `bank-release-1.0` | d134a69 |
+| partition static drop | at most 1.0% | 0.43% with each SRAM at 2.0 mW (estimate) | `bank-release-1.0` | d134a69 |
+| top static drop, bumps on a 100 um grid per rail | at most 2.0% | VDD 1.17% (8.2 mV), VSS 1.11% (7.8 mV), each SRAM at 2.0 mW (estimate) | `top-release-1.0` | d134a69 |
+| power, workload at TT | | 19.40 mW per partition, 194.2 mW in all (estimate) | `bank-release-1.0`, `top-release-1.0` | d134a69 |
+| partition coverage | 90% of lines and branches | 100% of 151 lines and 100% of 58 branches | `bank-release-1.0` | d134a69 |
+| top coverage | 90% of lines and branches | 97.9% of lines, 97.7% of branches | `top-release-1.0` | d134a69 |
+| top crossings | every crossing listed with its scheme | passed | `top-release-1.0` | d134a69 |
+| equivalence, RTL to routed netlist | proved | passed at both levels | `bank-release-1.0`, `top-release-1.0` | d134a69 |
+| top slew and capacitance | at most 320 ps, Liberty's limits | no pin over | `top-release-1.0` | d134a69 |
+| DRC, LVS, router violations | 0, clean, 0 | 0, clean, 0 at both levels | `bank-release-1.0`, `top-release-1.0` | d134a69 |
+| partition size | about 20,000 cells | 20,067 synthesized, 20,054 logic cells routed | `bank-release-1.0` | d134a69 |
+| top size | about 49,000 cells (plan, corrected) | 51,195 synthesized, 51,018 logic cells routed | `top-release-1.0` | d134a69 |
+| SLVT share | at most 35% | 0% in the partition and in the top | `check-bank-cells`, `check-top-cells` | d134a69 |
+| partition skew and insertion | | 12.1 ps and 221.8 ps at SS, 11.8 ps and 122.0 ps at FF | `check-bank-clock` | d134a69 |
+| top port registers from their mean | within 30 ps (plan); sign-off's port skew within 44.4 ps | 21.1, 24.6 and 25.5 ps at SS, TT and FF; sign-off 16.3, 21.1 and 22.9 ps | `check-top-clock`, `top-release-1.0` | d134a69 |
+| top skew and insertion | | 59.6 ps and 562.0 ps at SS, 47.4 ps and 327.5 ps at FF | `check-top-clock` | d134a69 |
+| top balance with the partitions' registers | the same arrival (plan) | 31.6 ps apart at SS, 5.8 ps at FF in flat timing (open) | `top-flat-1.0` | d134a69 |
 | channels between partitions | at most 12 um | 8.64 um | `top-place-5` | a64a4b2 |
-| die | 1.5 wide to 1 high, 198,741 um2 | 546.05 x 363.96 um (198,740 um2), fixed | `top-closure-10d` | a432054 |
-| scan chain length | at most 400 flops | 371 (partition), 310 (top) | `sim-bank-scan`, `check-chains` | a432054 |
-| scan shift through every chain | every chain | 128 chains, both clocks | `sim-top-scan` | a432054 |
-| reset from unknown flops | no control output unknown | passed at both levels | `sim-bank-reset`, `sim-top-reset` | a432054 |
-
-Figures that rest on the SRAM's typical-only abstract model (SRAM timing,
-power and drop) are estimates.
+| die | 1.5 wide to 1 high, 198,741 um2 | 546.05 x 363.96 um (198,740 um2), fixed | `top-release-1.0` | d134a69 |
+| scan chain length | at most 400 flops | 371 | `sim-bank-scan`, `check-chains` | d134a69 |
+| scan shift through every chain | every chain | 12 chains of the partition, 128 chains of the top on both clocks | `sim-bank-scan`, `sim-top-scan` | d134a69 |
+| reset from unknown flops | no control output unknown | passed at both levels | `sim-bank-reset`, `sim-top-reset` | d134a69 |
 
 ## Layout of the repository
 
@@ -113,11 +103,14 @@ power and drop) are estimates.
 | `designs/` | design files of both levels for the sign-off command |
 | `doc/` | the plan (specification, floorplan and clocking), the interface, the review table and the protocol models |
 | `runs/` | the run table, records of the runs that decided something, and layout pictures |
+| `handoff/` | the partition's pin order and port budgets, generated from the routed partition and checked by `make handoff` |
 
 ## Building
 
-Required tools: the installed sign-off command `signoff`, and the tools that
-`tools/README.rst` lists, with OpenROAD, Yosys, Verilator and KLayout. The
+Required tools: the installed sign-off command `signoff`, which is the
+project's sign-off, and the tools that `tools/README.rst` lists (synthesis,
+layout, simulation and equivalence, with their versions and the step each
+runs), with OpenROAD, Yosys, Verilator and KLayout. The
 ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`. `build/` holds every
 result and is never committed.
 
@@ -126,6 +119,9 @@ result and is never committed.
 | `make place-bank`, `make place-top` | both levels through placement |
 | `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, flat timing and the own checks |
 | `make signoff-bank` | the partition from a clean checkout to GDS, views and its whole sign-off |
+| `make handoff` | the hand-off views of both levels in `build/handoff` with a checksum list; fails where the rebuilt pin order or port budgets differ from `handoff/` |
+| `make flat-timing` | flat timing of both levels, both modes at SS and FF, and the per-bank slack table |
+| `make check-top-clock` | the top's clock report at SS, TT and FF, with every port register within 30 ps of their mean |
 | `make top-checks` | the top's own checks: scan shift and reset runs of both netlists, cells, pins and chains |
 | `make ci-flow equivalence-bank early check-floorplan` | the partition through global placement, its equivalence proof, early sign-off of both levels, and the floorplan check |
 | `make tb-sim` | every testbench run in Verilator |
