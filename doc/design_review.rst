@@ -185,24 +185,28 @@ are named by their ``+test`` value and layout runs as in the run table.
        stand on a 100 um grid centred on the die, and each bump's 16 um pad
        is fed along the straps under it (plan, Power grid).
      - drop estimate top-drop-9 (run record Top closure); sign-off
-       ir on the closing layout
+       ir of top-release-1.0
    * - C2
      - Nine top pins are over the 320 ps slew limit after the ECO's last
        sizing round, on the band's longest wires.
      - medium
      - The ECO ends by upsizing the drivers of every net over a slew,
        capacitance or fanout limit and routing again, until none is left.
-     - the ECO's electrical rounds; sign-off electrical on the closing layout
+     - the ECO's electrical rounds; sign-off electrical of top-release-1.0
    * - C3
      - Flat timing of both levels misses where sign-off on the partition's
        views meets: the views leave out the 5% derate in their setup and hold
        checks, and the top's registers arrive 47 ps ahead of the partitions'.
      - high
-     - The views keep the derates. The top's clock is balanced again on
-       extracted wires in the ECO. Flat timing extracts both levels as
-       sign-off does.
-     - run record Partition views against flat timing; ``make flat-timing`` and
-       ``make check-top-clock`` on the closing layout
+     - The views keep the derates. Flat timing extracts both levels as
+       sign-off does. The ECO brings early port registers to the mean clock
+       arrival, takes surplus hold buffers off setup-critical paths, and
+       pads the outputs' hold for flat timing, whose reference register
+       shares no clock cell with the top's tree. The balance of the two
+       register groups stays open (31.6 ps apart at SS in flat timing).
+     - run record Partition views against flat timing; run record Top
+       closure (Port budgets at the top's ports); ``make flat-timing`` and
+       ``make check-top-clock`` on top-release-1.0
    * - C4
      - A ring reset asserted while a response is due still lets the station
        send that frame.
@@ -216,7 +220,7 @@ are named by their ``+test`` value and layout runs as in the run table.
      - medium
      - The chains are written in the crossbar's RTL and kept through
        synthesis, and the layout no longer edits the netlist.
-     - sign-off equiv and routing on the closing layout
+     - sign-off equiv and routing of top-release-1.0
    * - C6
      - Six of the top's 30 mutants survive: kick locks (5, 20), age matrix
        (9), kick path start side (17), move-window snoop (6) and the bridge's
