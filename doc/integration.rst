@@ -9,58 +9,70 @@ them. Ports and protocols are specified in the Himachal-FC interface, and the
 floorplan, clocking and budgets are derived in the Himachal-FC design plan.
 
 Every figure below names the run that produced it, as in the run table. The
-current layouts are those of the partition run ``bank-closure-10`` (whole
-sign-off, SIGNOFF PASS, on the layout first released in ``bank-release-8``)
-and of the top run ``top-closure-10d``. The block is not signed off. The
-open items are listed in the last section.
+layouts are those of release 1.0 (commit ``d134a69``, tag ``v1.0``), built by
+one ``make signoff`` and one ``make handoff`` from a clean checkout. The
+partition run ``bank-release-1.0`` and the top run ``top-release-1.0`` both
+gave SIGNOFF PASS, and flat timing of both levels on that layout is run
+``top-flat-1.0``. What remains open is listed in the last section.
 
 Views
 -----
 
 ``make handoff`` builds the views of both levels from the routed layouts into
-``build/handoff/hfc_bank/`` and ``build/handoff/himachal_fc/``. The committed
-files in the table are part of the delivery too. ``make handoff`` rebuilds the
-two tables under ``handoff/`` and fails if a rebuilt copy differs from the
-committed one.
+``build/handoff/``, with one folder for each level, and writes
+``build/handoff/MANIFEST`` with the size and SHA-256 checksum of each of the
+29 files. The pin order and port budgets are also committed under
+``handoff/``, and ``make handoff`` fails if a rebuilt copy differs from the
+committed one. In the table, ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
+``<mode>`` is ``func`` or ``shift``.
 
-.. list-table::
+.. list-table:: Hand-off files of release 1.0
    :header-rows: 1
 
-   * - view
-     - levels
+   * - files
+     - view
      - notes
-   * - routed netlist (Verilog)
-     - both
+   * - ``hfc_bank/hfc_bank.v``, ``himachal_fc/himachal_fc.v``
+     - routed netlist
      - the top's netlist instantiates ``hfc_bank`` eight times
-   * - GDS
-     - both
+   * - ``hfc_bank/hfc_bank.gds``, ``himachal_fc/himachal_fc.gds``
+     - layout
      - the top's GDS contains the partition's, and the SRAM is an empty cell
        in both (see `Estimates on the SRAM model`_)
-   * - LEF abstract
-     - both
+   * - ``hfc_bank/hfc_bank.lef``, ``himachal_fc/himachal_fc.lef``
+     - LEF abstract
      - signal pins, supply pins and blockages
-   * - Liberty at SS, TT and FF
-     - both
+   * - ``hfc_bank/hfc_bank_<corner>.lib``,
+       ``himachal_fc/himachal_fc_<corner>.lib``
+     - Liberty
      - each corner written in its own session with only that corner's
-       libraries loaded, from an SDC without the ``set_driving_cell``
-       lines
-   * - SPEF
-     - both
-     - extracted from the routed layout
-   * - SDC of modes ``func`` and ``shift``
-     - both
-     - the committed constraints of each level
-   * - ``handoff/hfc_bank_pin_order.tsv``
-     - partition
-     - every signal pin in order, generated from the routed partition
-   * - ``handoff/hfc_bank_port_budgets.tsv``
-     - partition
-     - the budget of every port, generated from the partition's sign-off
-       configuration
-   * - ``runs/himachal_fc_bank_slack.rst``
-     - top
+       libraries loaded, the top's with the partition's view of the same
+       corner, from the ``func`` SDC without the ``set_driving_cell`` lines
+   * - ``hfc_bank/hfc_bank_<corner>.spef``,
+       ``himachal_fc/himachal_fc_<corner>.spef``
+     - parasitics
+     - extracted from the routed layout in the session of that corner
+   * - ``hfc_bank/hfc_bank_<mode>.sdc``,
+       ``himachal_fc/himachal_fc_<mode>.sdc``
+     - constraints
+     - the committed constraints of each level and mode
+   * - ``hfc_bank/hfc_bank_pin_order.tsv``
+     - pin order
+     - every signal pin in order with its layer and position, generated
+       from the routed partition, the same for every placement
+   * - ``hfc_bank/hfc_bank_port_budgets.tsv``
+     - port budgets
+     - the budget of every port outside the partition, generated from the
+       partition's sign-off configuration
+   * - ``himachal_fc/himachal_fc_bank_slack.rst``
+     - per-bank slack
      - slack of each bank's request and return paths in flat timing of both
        levels, written by ``make flat-timing``
+   * - ``himachal_fc/flat/<mode>_SS.tsv``,
+       ``himachal_fc/flat/<mode>_FF.tsv``
+     - flat timing reports
+     - worst setup and hold of the whole design and of each bank's paths,
+       at SS and FF
 
 The partition's Liberty views keep the 5% on-chip variation derates in their
 setup and hold tables only, and their clock-to-output and clock tree tables
@@ -91,17 +103,17 @@ Outline and pins
    * - ``hfc_bank``
      - 125.712 x 133.92
      - 16,835
-     - ``bank-closure-10``
+     - ``bank-release-1.0``
    * - ``himachal_fc``
      - 546.048 x 363.96 (1.5 to 1)
      - 198,740
-     - ``top-closure-10d``
+     - ``top-release-1.0``
 
 The partitions stand in two rows of four with 8.64 um channels between them
 and at the west and east edges. The band of top logic runs the full width
 between the rows, from y = 139.32 to 224.64 um.
 
-.. list-table:: Partition placements in ``top-closure-10d``
+.. list-table:: Partition placements in ``top-release-1.0``
    :header-rows: 1
 
    * - instances
@@ -120,7 +132,7 @@ between the rows, from y = 139.32 to 224.64 um.
      - 5.4
      - MX
 
-.. list-table:: Top pins in ``top-closure-10d``
+.. list-table:: Top pins in ``top-release-1.0``
    :header-rows: 1
 
    * - edge
@@ -213,11 +225,10 @@ facing it. The top's own registers are balanced to the partitions'
 registers, whose arrival is that of the partition's clock pin plus the
 partition's own insertion delay.
 
-The top's figures come from the own clock report (``check-top-clock``) on
-``top-closure-10d``, and the partition's from ``check-bank-clock`` on the
-layout of ``bank-release-8``, which ``bank-closure-10`` signed off unchanged.
-Arrivals are in ps from the clock pin of the level, midway between early and
-late.
+The top's figures come from its own clock report (``check-top-clock``) on
+``top-release-1.0``, and the partition's from ``check-bank-clock`` on
+``bank-release-1.0``. Arrivals are in ps from the clock pin of the level,
+midway between early and late.
 
 .. list-table:: Insertion delay and skew (ps)
    :header-rows: 1
@@ -225,57 +236,71 @@ late.
    * - level
      - figure
      - SS
+     - TT
      - FF
    * - top
      - ``clk`` registers (9,584), mean and range
-     - 562.0 (518.1 to 577.8)
-     - 327.5 (293.1 to 339.4)
+     - 562.0 (517.8 to 577.3)
+     - 414.5 (376.7 to 427.9)
+     - 327.5 (291.8 to 339.2)
    * - top
      - ``clk`` skew
-     - 59.8
-     - 46.3
+     - 59.6
+     - 51.3
+     - 47.4
    * - top
      - ``ring_clk`` registers (219), mean and skew
      - 207.3, 2.0
+     - 153.9, 1.8
      - 122.0, 2.1
    * - top
      - partition clock pins (8), range
-     - 353.0 to 369.0
-     - 196.0 to 204.7
+     - 352.7 to 368.6
+     - 252.3 to 263.8
+     - 195.9 to 204.5
    * - top
-     - partitions' registers (pin mean plus own insertion)
-     - 582.8
-     - 322.2
+     - partitions' registers (pin mean plus the partition's insertion)
+     - 582.4
+     - 415.9
+     - 322.1
    * - top
      - top registers minus partitions' registers
-     - -20.8
-     - +5.2
+     - -20.5
+     - -1.4
+     - +5.4
    * - top
-     - port registers of the lookup and result ports (167), range
-     - 527.3 to 577.1
-     - 294.9 to 339.3
+     - port registers of the lookup and result ports (167), mean and range
+     - 554.5 (550.0 to 575.6)
+     - 401.9 (396.7 to 426.5)
+     - 312.5 (307.0 to 337.9)
    * - top
-     - port register farthest from the port registers' mean
-     - 41.9
-     - 37.1
+     - port register farthest from the port registers' mean (at most 30)
+     - 21.1
+     - 24.6
+     - 25.5
    * - partition
      - registers (4,452), mean and range
      - 221.8 (214.2 to 226.3)
+     - 157.9 (152.3 to 162.1)
      - 122.0 (114.8 to 126.6)
    * - partition
      - skew
      - 12.1
+     - 9.9
      - 11.8
    * - partition
      - SRAM clock pins, behind their clock gates
      - 278.9 to 282.4
+     - 195.2 to 198.5
      - 147.7 to 150.9
 
-The top's sign-off (``top-closure-10d``) counts port budgets from a mean
-``clk`` arrival of 561.1 ps at SS and 328.7 ps at FF, and a mean ``ring_clk``
-arrival of 206.3 ps at SS and 121.4 ps at FF. Its port register skew is
-39.0 ps at SS and 34.9 ps at FF, within its bar of 44.4 ps (5% of the
-period).
+The top's sign-off (``top-release-1.0``) counts port budgets from a mean
+``clk`` arrival of 561.4, 415.3 and 328.8 ps at SS, TT and FF, and a mean
+``ring_clk`` arrival of 206.3, 153.1 and 121.4 ps. Its port skew, the
+distance of the farthest lookup or result port register from that mean, is
+16.3, 21.1 and 22.9 ps at SS, TT and FF, within its bar of 44.4 ps (5% of the
+period). The own report measures from the port registers' own mean instead,
+so its figures differ.
 
 Port budgets
 ------------
@@ -348,48 +373,57 @@ partition 888.8 - 600 - 25 = 263.8 ps.
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 3 fF,
 at both levels and in both modes.
 
-The top's sign-off times the partitions through their Liberty views, so the
-mean that it counts the top's budgets from is that of the top's own registers.
-Flat timing of both levels takes the mean over all registers, the
-partitions' 35,616 included. At SS the partitions' registers arrive 20.8 ps
-after the top's, so in flat timing the top's inputs arrive later and its
-outputs are required later than in the top's sign-off. This is why the
-lookup inputs read -11.9 ps in flat timing against -2.2 ps at sign-off, and
-the result outputs miss hold only in flat timing. A chip that times the block
-flat sees the same shift, unless it takes the reference for these budgets
-from the top's own registers, as the top's sign-off does.
+The top's sign-off times the partitions through their Liberty views, and
+the reference register of its budgets is one of the top's own. Its clock and
+the port registers' clocks share the top's tree from the pin to where they
+part, and sign-off credits that common path back. In flat timing of both
+levels the reference is a partition's register. Its clock leaves the pin on
+the partitions' trunk, which shares no cell with the tree of the top's
+registers, so a port path keeps the full 5% derate on both clock branches
+and gets no common-path credit. Flat timing therefore sees less margin at
+the lookup and result ports than the top's sign-off does.
+
+The top's ECO covers that loss. It delays the clock of port registers that
+arrive 8 ps or more ahead of the mean, takes surplus hold buffers off paths
+with less than 20 ps of setup slack, and pads each core output until its
+hold, timed without the common-path credit, has 20 ps at SS and 5 ps at FF.
+Every port meets in flat timing of ``top-flat-1.0``, as the table shows. A
+chip that times the block flat against these budgets loses the same credit.
 
 .. list-table:: Timing at sign-off and in flat timing (ps)
    :header-rows: 1
 
    * - analysis
-     - setup, func SS
-     - hold, func FF
+     - setup, SS
+     - hold, worst corner
      - run
    * - partition sign-off
      - +45.9
-     - +12.7
-     - ``bank-closure-10``
+     - +12.7 (FF)
+     - ``bank-release-1.0``
    * - top sign-off, partitions as views
-     - -2.2 (TT +71.1, FF +109.0)
-     - +12.2
-     - ``top-closure-10d``
+     - +6.8 (TT +89.5, FF +129.1)
+     - +7.6 (TT, SS +8.9, FF +10.3)
+     - ``top-release-1.0``
    * - top sign-off, shift mode
      - +508.6
-     - +12.2
-     - ``top-closure-10d``
+     - +7.6 (TT)
+     - ``top-release-1.0``
    * - flat, whole design
-     - -11.9
-     - -10.3 (SS -26.1)
-     - ``top-flat-10d``
+     - +4.2 (``result_error``)
+     - +5.4 (FF, SS +9.6), result outputs
+     - ``top-flat-1.0``
    * - flat, worst bank request path
-     - +43.1 (bank 0)
-     - +30.5 (bank 0)
-     - ``top-flat-10d``
+     - +44.4 (bank 0)
+     - +30.5 (bank 0, FF)
+     - ``top-flat-1.0``
    * - flat, worst bank return path
-     - +25.0 (bank 0)
-     - +46.5 (bank 2)
-     - ``top-flat-10d``
+     - +25.1 (bank 0)
+     - +46.4 (bank 3, FF)
+     - ``top-flat-1.0``
+
+Setup is that of mode ``func`` except in the shift row. Flat timing runs at
+SS and FF only.
 
 Power
 -----
@@ -444,18 +478,18 @@ sign-off configuration of the top holds these points, as
      - 0.43% (3.0 mV)
      - 0.43% (3.0 mV)
      - 1.0%
-     - ``bank-closure-10``
+     - ``bank-release-1.0``
    * - top, ideal supplies at the bump feed points
      - 194.2 mW (39.0 mW in the top's own cells)
      - 1.17% (8.2 mV)
      - 1.11% (7.8 mV)
      - 2.0%
-     - ``top-closure-10d`` after ``bank-closure-10``
+     - ``top-release-1.0``
 
-In the top's run the partitions' supply pins lie 3.8 to 4.3 mV down on VDD and
-5.2 to 6.4 mV up on VSS. The worst points are clock buffers in the band near
-the engine at the east end. The package and the chip's grid above M9 are not
-in these figures.
+In ``top-release-1.0`` the partitions' supply pins lie 3.8 to 4.3 mV down on
+VDD and 5.2 to 6.4 mV up on VSS. The worst points are clock buffers in the
+band near the engine at the east end. The package and the chip's grid above
+M9 are not in these figures.
 
 Resets
 ------
@@ -465,7 +499,7 @@ domain) at the north edge. Both are active low, asserted asynchronously and
 released by a two-flop synchronizer on their own clock, so the chip needs no
 timing relation between a reset and its clock. The SDCs bound the assertion
 path to one period of the clock and have no hold check on it (recovery slack
-+774.5 ps at func SS, ``top-closure-10d``). The synchronized core reset
++774.5 ps at func SS, ``top-release-1.0``). The synchronized core reset
 reaches all eight partitions and the top's units through a register tree of
 equal depth, so they leave reset in the same cycle. The partition's
 ``rst_n`` is synchronous and comes only from that tree.
@@ -482,7 +516,7 @@ ports.
    * - ``lookup_ready``
      - falls at the first ``clk`` edge after ``rst_n`` falls, and rises at
        the edge after the table clear ends in all eight banks (266 cycles
-       after ``rst_n`` rises, ``sim-top-reset`` on ``top-closure-10d``)
+       after ``rst_n`` rises, ``sim-top-reset`` on ``top-release-1.0``)
      - unchanged
    * - ``result_*``
      - the lookup pipeline is cleared
@@ -522,7 +556,7 @@ each partition 12 on ``scan_in[11:0]`` and ``scan_out[11:0]``. Top chain
 ``12 * b + c`` is chain ``c`` of bank ``b`` and passes straight through the
 top. The ASAP7 scan flop drives the next scan input from its inverted output,
 so a chain of odd length returns its input inverted. The figures come from
-``check-chains`` and ``sim-top-scan`` on ``top-closure-10d``.
+``check-chains`` and ``sim-top-scan`` on ``top-release-1.0``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -575,12 +609,13 @@ layout. The figures that rest on it are estimates.
      - the typical view at every corner, with derates of 0.90 and 1.10 on
        the macro in place of the 5% used elsewhere
      - the partition's slacks on paths into and out of the SRAMs
-       (``bank-closure-10``)
+       (``bank-release-1.0``)
    * - SRAM power
      - 2.0 mW a macro in the workload, the macro's gated Liberty power
-       (1.293 mW in ``bank-ir-4``) plus 0.707 mW added in the partition's
-       sign-off configuration
-     - partition 19.4 mW, top 194.2 mW
+       (1.292 mW on average in ``bank-release-1.0``) plus 0.707 mW added
+       in the partition's sign-off configuration
+     - partition 19.4 mW (``bank-release-1.0``), top 194.2 mW
+       (``top-release-1.0``)
    * - static drop
      - the powers above
      - partition 0.43%, top 1.17% (VDD) and 1.11% (VSS)
@@ -600,49 +635,34 @@ Open items
      - figure
      - cause
      - run
-   * - top setup, func SS
-     - -2.2 ps on seven lookup inputs into ``u_lookup_port.port_key``,
-       -6.2 ps in all
-     - each input carries seven hold buffers from the hold repair on global
-       routes, and the lookup port's registers arrive 35 ps ahead of the
-       mean that the input budget counts from
-     - ``top-closure-10d``
-   * - flat setup, func SS
-     - -11.9 ps on the lookup inputs
-     - flat timing counts the input budget from the mean of all registers,
-       and the partitions' registers arrive 20.8 ps after the top's
-     - ``top-flat-10d``
-   * - flat hold on ``result_valid`` and ``result_tag``, func and shift
-     - -26.1 ps at SS, -10.3 ps at FF
-     - the same offset of the mean, for the output budget. At FF the own
-       clock report does not show that offset (the partitions' registers
-       arrive 5.2 ps before the top's), so the FF figure is not yet explained
-     - ``top-flat-10d``
-   * - port registers against their mean
-     - 41.9 ps at SS and 37.1 ps at FF, against the plan's 30 ps
-     - lookup port registers at 527 ps at the west end and result
-       registers up to 577 ps at the east end (SS)
-     - ``top-closure-10d``, ``check-top-clock``
-   * - whole sign-off of the top
-     - SIGNOFF FAIL with 26 checks passed, setup open, levels and record
-       failed
-     - the partition's run was not yet in the build folder. After
-       ``bank-closure-10``, levels, power and drop passed on the same layout
-       and the figures were recorded, but no whole run has been made since
-     - ``top-closure-10d``
-   * - clean build
+   * - balance of the top's registers with the partitions'
+     - mean clock arrival in flat timing 538.3 ps at the top's registers and
+       569.9 ps at the partitions' at SS (307.8 and 313.6 ps at FF), 563.2 ps
+       (SS) and 312.4 ps (FF) over all registers
+     - the ECO balances the two groups on the layout session's figures, in
+       which the partitions' registers arrive at the pin plus the
+       partition's own insertion delay (221.8 ps at SS). Flat timing reads
+       that insertion 12.5 ps shorter in place, and the top's registers
+       23.7 ps earlier than the layout session does (562.0 ps) on the same
+       extraction, for a cause not yet found. A delay buffer is worth 32 to
+       43 ps, so the balance cannot land closer than half of that. Every port
+       and bank path meets in flat timing all the same
+     - ``top-flat-1.0``, ``top-release-1.0``
+   * - hand-off views
      - none
-     - the runs above were incremental builds by make, not one
-       ``make signoff`` from a clean checkout
-     - ``top-closure-10d``, ``bank-closure-10``
-   * - later flow
+     - the views are not signed off themselves. No sign-off run reads the
+       top's own Liberty or LEF, and the top's Liberty is written from the
+       ``func`` constraints alone
+     - ``top-release-1.0``
+   * - exceptions in the top's Liberty
      - none
-     - the top's ECO changed after ``top-closure-10d`` (commit ``15b8155``)
-       to bring the port registers to the mean arrival and take surplus hold
-       buffers off setup misses. No layout of that flow is recorded, and
-       ``make handoff`` on it routes a new top whose figures are not these
-     - none
+     - the Liberty leaves out the exceptions written with ``-to`` or
+       ``-through`` (for example the false path to ``scan_out`` in
+       ``func``), as the layout tool warns when it writes the view. A chip
+       that times the top through its Liberty must apply them from the
+       top's SDC
+     - ``top-release-1.0``
    * - SRAM figures
      - see `Estimates on the SRAM model`_
      - typical-only abstract model
-     - ``bank-closure-10``, ``top-closure-10d``
+     - ``bank-release-1.0``, ``top-release-1.0``
