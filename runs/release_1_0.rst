@@ -77,7 +77,11 @@ block.
 
 The record check compared every main figure with ``runs/signoff.csv``, which
 held the figures of the whole runs of ``bank-closure-10`` and
-``top-closure-10d``, and passed (all within 2%).
+``top-closure-10d``, and passed (all within 2%). A second whole run of the
+top on the release build, ``signoff run signoff/himachal_fc.toml --record``
+with its own ``--out``, then wrote the release figures into
+``runs/signoff.csv`` (SIGNOFF PASS, 29 passed; record does not apply while
+it records). The partition's rows did not move.
 
 Own checks
 ----------
