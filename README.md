@@ -23,15 +23,14 @@ and the return chains, merge and engine at the east end. The full picture is
 
 Release 1.0 is commit `d134a69`, tagged `v1.0`. One `make signoff` and one
 `make handoff` from a clean checkout of that commit built both levels from
-the RTL to GDS and to their hand-off views (run record Release 1.0, in
-`runs/release_1_0.rst`).
+the RTL to GDS and to their hand-off views (run record Release 1.0).
 
 - Both levels are signed off: SIGNOFF PASS at `hfc_bank` (29 checks passed)
   and at `himachal_fc` (30 checks passed), by the machine's `signoff`
   command. Only its SIGNOFF PASS counts as signed off.
 - Flat timing of both levels, in both modes at SS and FF, meets: worst setup
   +4.2 ps, worst hold +5.4 ps. Every bank's request and return paths meet
-  (`runs/himachal_fc_bank_slack.rst`).
+  (the per-bank table that `make flat-timing` writes).
 - Every own check passes: scan shift through all chains, the four-state
   reset runs, cells, pins, chains and both levels' clock reports.
 - Open: the top's registers and the partitions' registers are not balanced
