@@ -65,14 +65,14 @@ final-bank: $(BANK)/final.odb
 # abstract views of the routed partition, one session a corner
 BANK_VIEWS := $(BANK_FINAL)/hfc_bank.lef $(BANK_FINAL)/hfc_bank_SS.lib \
   $(BANK_FINAL)/hfc_bank_TT.lib $(BANK_FINAL)/hfc_bank_FF.lib
-BANK_VIEW_ENV = $(LAYOUT_ENV) RESULTS_DIR=$(BANK) ADDITIONAL_LEFS='$(MACRO_LEFS)'
+BANK_VIEW_ENV = $(LAYOUT_ENV) DESIGN_NAME=hfc_bank RESULTS_DIR=$(BANK) ADDITIONAL_LEFS='$(MACRO_LEFS)'
 $(BANK)/views.sig: $(BANK)/final.odb FORCE
-	$(call stamp,$< flow/hfc_bank/views.tcl $(BANK_BACK_TOOLS))
+	$(call stamp,$< flow/common/views.tcl $(BANK_BACK_TOOLS))
 $(BANK_FINAL)/hfc_bank.lef: $(BANK)/views.sig
 	mkdir -p $(BANK_FINAL)
-	$(call layout,$(BANK_VIEW_ENV) CORNER=SS LIB_FILES='$(LIB_FILES_SS)',flow/hfc_bank/views.tcl,$(BANK_FINAL)/views_SS.log)
-	$(call layout,$(BANK_VIEW_ENV) CORNER=TT LIB_FILES='$(LIB_FILES_TT)',flow/hfc_bank/views.tcl,$(BANK_FINAL)/views_TT.log)
-	$(call layout,$(BANK_VIEW_ENV) CORNER=FF LIB_FILES='$(LIB_FILES_FF)',flow/hfc_bank/views.tcl,$(BANK_FINAL)/views_FF.log)
+	$(call layout,$(BANK_VIEW_ENV) CORNER=SS LIB_FILES='$(LIB_FILES_SS)',flow/common/views.tcl,$(BANK_FINAL)/views_SS.log)
+	$(call layout,$(BANK_VIEW_ENV) CORNER=TT LIB_FILES='$(LIB_FILES_TT)',flow/common/views.tcl,$(BANK_FINAL)/views_TT.log)
+	$(call layout,$(BANK_VIEW_ENV) CORNER=FF LIB_FILES='$(LIB_FILES_FF)',flow/common/views.tcl,$(BANK_FINAL)/views_FF.log)
 $(filter %.lib,$(BANK_VIEWS)): $(BANK_FINAL)/hfc_bank.lef ;
 views-bank: $(BANK_VIEWS)
 
