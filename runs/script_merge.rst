@@ -246,3 +246,28 @@ Not rerun or not compared
 * The partition's final stage now also deletes placement blockages (it has
   none), renames nets named like an instance (none) and writes
   ``final.spef``, which no target of the partition reads.
+
+Timing views
+------------
+
+The top's view script, written for the hand-off, repeated the partition's
+but for the design's name. Both levels now write their views with
+``flow/common/views.tcl``, which takes the name from the session's
+environment. The merged script was run on the release layouts of
+``d134a69`` in a scratch folder, for the partition at SS and the top at FF,
+and compared with the release's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - compared with the release
+   * - ``hfc_bank_SS.lib``, ``hfc_bank.lef``, ``hfc_bank_SS.sdc``
+     - identical
+   * - ``himachal_fc_FF.lib``, ``himachal_fc_FF.sdc``
+     - identical
+   * - ``hfc_bank_SS.spef``
+     - identical but for the date line
+
+The other corners were not rerun; they differ from these only in the
+libraries that the session reads.

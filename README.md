@@ -42,8 +42,11 @@ the RTL to GDS and to their hand-off views (run record Release 1.0).
   power and static drop) are estimates.
 
 The figures below come from the release run unless a row names another run.
-The commits after `d134a69` change only records, documents, the pending list
-and the picture target.
+The commits after `d134a69` change records, documents, the pending list and
+the picture target, and merge the two levels' view scripts into one
+(`flow/common/views.tcl`). Run on the release layouts, the merged script
+writes the views byte for byte as the release did, and the SPEF but for its
+date line (run record Shared layout scripts of both levels).
 
 | target (specification) | limit | measured | run (runs/) | commit |
 |---|---|---|---|---|
