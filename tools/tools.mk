@@ -15,6 +15,10 @@ define layout
 	$(1) laypnr -exit $(2) > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
+# $(call layout_status,ENVIRONMENT,SCRIPT,LOG): the same, with the script's
+# status left to the caller
+layout_status = $(1) laypnr -exit $(2) > $(3) 2>&1
+
 # $(call equivalence,TOP,NETLIST,STAGES,OUT_DIR,RTL)
 define equivalence
 	tools/eqcheck/run.sh $(1) $(2) $(3) $(4) '$(LIB_FILES_SS)' '$(5)'
