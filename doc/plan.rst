@@ -566,18 +566,72 @@ first full pass are taken up in the layout, not in the RTL.
 Clock tree
 ----------
 
-``clk`` enters at the west end of the band. A balanced trunk runs along the
-middle of the band with one tap for each bank column, which feeds the clock
-pins of the two banks facing it. The top's registers are balanced to the same
-arrival as the partitions' registers, that is, the trunk latency to a
-partition pin plus the partition's own insertion delay. The balance is set on
-placement estimates at the clock tree and measured again on extracted wires
-in the ECO, where delay buffers beside the clock port close it, because the
-trunk's routed wires moved it by up to 45 ps. The port registers at the west
-and east ends must arrive within 30 ps of their mean, because port budgets
-count from that mean. Inside a partition the SRAM clock pins hang on
-the register tree behind their clock gates rather than on a separate macro
-tree.
+``clk`` enters at the west end of the band, and one trunk carries it to every
+register of both levels. A chain of BUFx12f buffers runs from the port to
+the middle of the band (``trunk_middle``), where the trunk splits into a west
+and an east half, and each half ends in two taps, one for each bank column.
+Each tap drives the clock pins of the two banks facing it and, through a
+trim buffer (``clock_trim*``, BUFx5 when it is built), a branch that carries
+the top's registers nearest that column. The tree builder builds the top's
+register trees on the branch nets alone, after the trunk and the trim
+buffers are placed and held, because it replaces earlier trees and, given
+the root net, forks the partitions and the registers there. Columns with
+fewer than 100 registers give them to the nearest other branch, and a column
+with more than 3,000 is split by x into branches of equal size, because one
+tree of 8,781 registers at the east end arrived 29 ps after the partitions'
+registers at SS.
+
+The balance is set on midway arrivals, halfway between early and late, as
+the port budgets count them. A partition's registers arrive at its clock
+pin's midway arrival plus its insertion delay in place, which flat timing of
+both levels gives as 215.8 ps at SS and 116.5 ps at FF from the first cell
+behind the pin. The partition's own clock report reads 221.8 and 122.0 ps,
+because it drives the pin through the partition SDC's BUFx2. The balance
+does not use the partition view's ``max_clock_tree_path`` (278.7 ps at SS),
+which the SRAM clock pins behind their gates set. The tree stage puts
+BUFx4 delay buffers ahead of each trim buffer while they bring the larger of
+the SS and FF gaps closer. The ECO then sizes each trim buffer, from BUFx2 to
+BUFx12f, to the size that brings the larger of the two gaps nearest zero,
+which is a step of 2 to 12 ps, and adds one more delay buffer where every
+size leaves the branch more than 5 ps early at both corners. The taps are
+never sized, since that would move one column's banks against the others.
+The ECO measures the balance on the parasitics of the open extractor that
+sign-off uses; the router's own extraction read the top's registers 10 ps
+later at SS on the same layout.
+
+.. list-table:: Expected clock arrivals (midway, ps)
+   :header-rows: 1
+
+   * - point
+     - SS
+     - FF
+   * - ``trunk_middle`` output
+     - 193
+     - 107
+   * - partition clock pins
+     - 319 to 328
+     - 180 to 184
+   * - partition registers (pins plus 215.8 or 116.5)
+     - 539
+     - 298
+   * - top registers
+     - 539 within 10
+     - 298 within 10
+
+Every pair of registers shares the trunk down to the node where their paths
+part, and the common-path credit is the late less the early arrival there:
+the tap for a bank and the top's registers of the same column, the half's
+driver (``trunk_west`` or ``trunk_east``) within a half, and ``trunk_middle``
+across the halves, about 26 ps at SS and 14 ps at FF. The port budgets count
+from the register that ``at_mean_arrival`` picks, whose column changes with
+the layout, so the port paths are budgeted with the credit of
+``trunk_middle`` alone, which every pick shares with the lookup registers at
+the west end and the result registers at the east end. The ECO's output hold
+padding counts that credit and no more, and every layout and flat timing run
+prints the reference register and the node that it shares with the port
+registers. The port registers at the west and east ends must arrive within
+30 ps of their mean. Inside a partition the SRAM clock pins hang on the
+register tree behind their clock gates rather than on a separate macro tree.
 
 Power grid
 ----------
