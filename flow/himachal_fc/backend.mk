@@ -3,7 +3,7 @@
 TOP_FINAL := $(TOP)/final
 BANK_ROUTED := $(BANK)/final
 TOP_BACK_TOOLS := $(FLOW_TOOLS) flow/common/corners.tcl flow/common/post_cts.tcl \
-  flow/himachal_fc/scan_enable.tcl flow/himachal_fc/balance.tcl flow/common/parasitics.tcl \
+  flow/himachal_fc/scan_enable.tcl flow/himachal_fc/balance.tcl scripts/clock_paths.tcl flow/common/parasitics.tcl \
   constraints/himachal_fc_func.sdc $(TOP)/backend.settings
 
 # both timing corners in one session, each with the routed partition's view
@@ -11,7 +11,9 @@ TOP_BACK_ENV = $(LAYOUT_ENV) DESIGN_NAME=himachal_fc MAX_ROUTING_LAYER=M7 RESULT
   ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' \
   LIB_FILES_SLOW='$(LIB_FILES_SS) $(BANK_ROUTED)/hfc_bank_SS.lib' \
   LIB_FILES_FAST='$(LIB_FILES_FF) $(BANK_ROUTED)/hfc_bank_FF.lib' \
-  HOLD_MARGIN=$(TOP_HOLD_MARGIN) BANK_INSERTION=$(bank_insertion) DELAY_BUFFER=$(TOP_DELAY_BUFFER) DELAY_STEP=$(TOP_DELAY_STEP)
+  HOLD_MARGIN=$(TOP_HOLD_MARGIN) DELAY_BUFFER=$(TOP_DELAY_BUFFER) TRIM_BUFFER=$(TOP_TRIM_BUFFER) \
+  BANK_INSERTION_SLOW=$(TOP_BANK_INSERTION_SS) BANK_INSERTION_FAST=$(TOP_BANK_INSERTION_FF) \
+  TRIM_WINDOW=$(TOP_TRIM_WINDOW)
 
 # stage settings
 TOP_HOLD_MARGIN ?= 10
@@ -19,36 +21,39 @@ TOP_MAX_SKEW ?= 20
 TOP_TRUNK_BUFFER ?= BUFx12f_ASAP7_75t_R
 TOP_TRUNK_SPACING ?= 90
 TOP_DELAY_BUFFER ?= BUFx4_ASAP7_75t_R
-TOP_DELAY_STEP ?= 20
+TOP_TRIM_BUFFER ?= BUFx5_ASAP7_75t_R
+TOP_BRANCH_MIN_REGISTERS ?= 100
+TOP_BRANCH_MAX_REGISTERS ?= 3000
+TOP_TRIM_WINDOW ?= 5
 TOP_GRT_ADJUSTMENT ?= 0.25
 TOP_GRT_REPAIR ?= 0
 TOP_ECO ?= 1
-TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_SETUP_MARGIN ?= 8
 TOP_ECO_HOLD_MARGIN ?= 10
 
-# the partition's register insertion delay at the slow corner, which the
-# top's registers are balanced to
-bank_insertion = $(shell awk -F'\t' '$$2 == "insertion_mean_ps" { print $$3 }' $(BANK_ROUTED)/clock_SS.tsv 2>/dev/null)
+# the partition's register insertion delay in place, from its clock pin, as
+# flat timing of both levels reads it (plan, Clock tree)
+TOP_BANK_INSERTION_SS ?= 215.8
+TOP_BANK_INSERTION_FF ?= 116.5
 
 TOP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) \
-  $(TOP_DELAY_BUFFER) $(TOP_DELAY_STEP) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(bank_insertion)
-# written after the partition's clock reports, whose insertion delay it
-# holds: a parallel build otherwise reached the tree with none
-$(TOP)/backend.settings: $(BANK_ROUTED)/clock_SS.tsv FORCE
+  $(TOP_DELAY_BUFFER) $(TOP_TRIM_BUFFER) $(TOP_BRANCH_MIN_REGISTERS) $(TOP_BRANCH_MAX_REGISTERS) $(TOP_TRIM_WINDOW) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
+  $(TOP_BANK_INSERTION_SS) $(TOP_BANK_INSERTION_FF)
+$(TOP)/backend.settings: FORCE
 	@mkdir -p $(@D)
 	@echo '$(TOP_SETTINGS)' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 .PHONY: cts-top grt-top route-top eco-top final-top gds-top picture-top \
-  check-top-clock check-top-clock-fails flat-timing signoff-top-timing signoff-top
+  check-top-clock check-top-clock-fails flat-timing flat-clock flat-clock-fails signoff-top-timing signoff-top
 
 # trunk, register trees, balance, timing repair at both corners
 $(TOP)/cts.sig: $(TOP)/place.odb $(BANK_ROUTED)/hfc_bank.lef $(TOP)/backend.settings FORCE
 	$(call stamp,$< flow/himachal_fc/cts.tcl flow/common/cts_repair.tcl $(BANK_ROUTED)/hfc_bank_SS.lib $(BANK_ROUTED)/hfc_bank_FF.lib $(TOP_BACK_TOOLS))
 $(TOP)/cts.odb: $(TOP)/cts.sig
-	@test -n "$(bank_insertion)" || { echo "no insertion delay in $(BANK_ROUTED)/clock_SS.tsv"; exit 1; }
 	$(call layout,$(TOP_BACK_ENV) CTS_MAX_SKEW=$(TOP_MAX_SKEW) TRUNK_BUFFER=$(TOP_TRUNK_BUFFER) \
-	  TRUNK_SPACING=$(TOP_TRUNK_SPACING),\
+	  TRUNK_SPACING=$(TOP_TRUNK_SPACING) BRANCH_MIN_REGISTERS=$(TOP_BRANCH_MIN_REGISTERS) \
+	  BRANCH_MAX_REGISTERS=$(TOP_BRANCH_MAX_REGISTERS),\
 	  flow/himachal_fc/cts.tcl,$(TOP)/cts.log)
 cts-top: $(TOP)/cts.odb
 
@@ -68,7 +73,8 @@ route-top: $(TOP)/route.odb
 
 # timing repair on the extracted routed layout
 $(TOP)/eco.sig: $(TOP)/route.odb $(TOP)/backend.settings FORCE
-	$(call stamp,$< flow/himachal_fc/eco.tcl flow/common/eco.tcl flow/himachal_fc/port_registers.tcl tools/eco_sizing.tcl $(TOP_BACK_TOOLS))
+	$(call stamp,$< flow/himachal_fc/eco.tcl flow/common/eco.tcl flow/himachal_fc/port_registers.tcl tools/eco_sizing.tcl \
+	  scripts/extract_layout.tcl $(TOP_BACK_TOOLS))
 $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call layout,$(TOP_BACK_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SIZING=tools/eco_sizing.tcl,flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
@@ -151,6 +157,25 @@ flat-timing: $(TOP_FLAT)/hfc_bank.spef $(TOP_FLAT)/himachal_fc.spef
 	  $(call layout,$(call flat_env,$(mode),$(corner)),scripts/flat_timing.tcl,$(TOP_FLAT)/$(mode)_$(corner).log);))
 	python3 scripts/bank_slack_table.py $(foreach mode,func shift,$(foreach corner,SS FF,$(TOP_FLAT)/$(mode)_$(corner).tsv)) \
 	  --out runs/himachal_fc_bank_slack.rst
+
+# clock balance of both levels in flat timing at SS and FF: the top's
+# registers within 10 ps of the partitions' registers, and the port
+# registers within 30 ps of their mean. Two registers are traced, one on
+# each level.
+FLAT_CLOCK_TRACE = u_bank5/hit_q$$_DFF_P_/CLK u_lookup_port.port_learn$$_DFF_P_/CLK
+flat_clock_env = $(call flat_env,func,$(1)) REPORT=$(2) BALANCE_WINDOW=10 PORT_WINDOW=30 \
+  TRACE='$(FLAT_CLOCK_TRACE)'
+flat-clock: $(TOP_FLAT)/hfc_bank.spef $(TOP_FLAT)/himachal_fc.spef
+	$(foreach corner,SS FF,$(call layout,$(call flat_clock_env,$(corner),$(TOP_FLAT)/clock_$(corner).tsv),\
+	  scripts/flat_clock.tcl,$(TOP_FLAT)/clock_$(corner).log);)
+	@cat $(foreach corner,SS FF,$(TOP_FLAT)/clock_$(corner).tsv)
+
+# the same report with the partitions' clock taken a buffer later must fail
+flat-clock-fails: $(TOP_FLAT)/hfc_bank.spef $(TOP_FLAT)/himachal_fc.spef
+	mkdir -p $(TOP)/bad
+	@if $(call layout_status,$(call flat_clock_env,SS,$(TOP)/bad/clock_SS.tsv) PARTITION_OFFSET=40,\
+	  scripts/flat_clock.tcl,$(TOP)/bad/clock_SS.log); then echo "the balance passed with the partitions 40 ps late"; exit 1; \
+	else grep MISS $(TOP)/bad/clock_SS.log; echo "the balance failed with the partitions 40 ps late, as it must"; fi
 
 # a report with one bank's figures left out must fail the table
 flat-timing-fails: $(TOP_FLAT)/func_SS.tsv
