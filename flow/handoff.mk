@@ -120,3 +120,88 @@ handoff-fails: $(HANDOFF_PIN_ORDER) $(HANDOFF_BUDGETS)
 	    echo "the compare failed on the changed hfc_bank_$$name.tsv, as it must"; \
 	  else cat $(HANDOFF_BAD)/$$name.diff; echo "the compare reached no verdict on hfc_bank_$$name.tsv"; exit 1; fi; \
 	done
+
+# port slack of the top's delivered views against flat timing of both levels,
+# on the hand-off's netlists, parasitics and constraints. The netlist context
+# goes first, since it finds the reference register that the Liberty context
+# counts the budgets from.
+VIEW_CONTEXT := $(BUILD)/view_context
+VIEW_CONTEXT_CORNERS := SS TT FF
+VIEW_CONTEXT_THREADS ?= 4
+VIEW_CONTEXT_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(VIEW_CONTEXT_CORNERS),$(mode)_$(corner)))
+
+.PHONY: view-context view-context-fails
+
+# $(call view_env,CONTEXT,MODE,CORNER,REPORT)
+view_env = $(LAYOUT_ENV) CONTEXT=$(1) MODE=$(2) CORNER=$(3) THREADS=$(VIEW_CONTEXT_THREADS) \
+  SDC=$(HANDOFF_TOP)/himachal_fc_$(2).sdc TOP_NETLIST=$(HANDOFF_TOP)/himachal_fc.v \
+  REPORT=$(4) REFERENCE=$(4:.tsv=.ref)
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+VIEW_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/himachal_fc_$(mode).sdc)
+
+$(VIEW_CONTEXT)/flat_%.tsv: scripts/view_context.tcl $(HANDOFF_TOP)/himachal_fc.v $(HANDOFF_BANK)/hfc_bank.v $(VIEW_SDCS) \
+  $(foreach corner,$(VIEW_CONTEXT_CORNERS),$(HANDOFF_TOP)/himachal_fc_$(corner).spef $(HANDOFF_BANK)/hfc_bank_$(corner).spef)
+	@mkdir -p $(@D)
+	$(call layout,$(call view_env,flat,$(call view_mode,$*),$(call view_corner,$*),$@) \
+	  LIB_FILES='$(LIB_FILES_$(call view_corner,$*))' BANK_NETLIST=$(HANDOFF_BANK)/hfc_bank.v \
+	  TOP_SPEF=$(HANDOFF_TOP)/himachal_fc_$(call view_corner,$*).spef BANK_SPEF=$(HANDOFF_BANK)/hfc_bank_$(call view_corner,$*).spef,\
+	  scripts/view_context.tcl,$(@:.tsv=.log))
+
+$(VIEW_CONTEXT)/netlist_%.tsv: scripts/view_context.tcl $(HANDOFF_TOP)/himachal_fc.v $(VIEW_SDCS) \
+  $(foreach corner,$(VIEW_CONTEXT_CORNERS),$(HANDOFF_TOP)/himachal_fc_$(corner).spef $(HANDOFF_BANK)/hfc_bank_$(corner).lib)
+	@mkdir -p $(@D)
+	$(call layout,$(call view_env,netlist,$(call view_mode,$*),$(call view_corner,$*),$@) \
+	  LIB_FILES='$(LIB_FILES_$(call view_corner,$*)) $(HANDOFF_BANK)/hfc_bank_$(call view_corner,$*).lib' \
+	  TOP_SPEF=$(HANDOFF_TOP)/himachal_fc_$(call view_corner,$*).spef,\
+	  scripts/view_context.tcl,$(@:.tsv=.log))
+
+# the chip-level wrapper, whose ports are the Liberty cell's and the LEF's
+$(VIEW_CONTEXT)/chip_%.v: $(HANDOFF_TOP)/himachal_fc_%.lib $(HANDOFF_TOP)/himachal_fc.lef scripts/view_wrapper.py
+	@mkdir -p $(@D)
+	python3 scripts/view_wrapper.py --lib $< --lef $(HANDOFF_TOP)/himachal_fc.lef --cell himachal_fc \
+	  --module himachal_fc_chip --instance u_fc --out $@
+
+# $(call liberty_context,MODE,CORNER,LIBERTY,REPORT), with the wrapper
+# beside the report
+liberty_context = $(call layout,$(call view_env,liberty,$(1),$(2),$(4)) LIB_FILES='$(LIB_FILES_$(2)) $(3)' \
+  WRAPPER=$(dir $(4))chip_$(2).v REFERENCE_IN=$(VIEW_CONTEXT)/netlist_$(1)_$(2).ref,scripts/view_context.tcl,$(4:.tsv=.log))
+
+$(VIEW_CONTEXT)/liberty_%.tsv: scripts/view_context.tcl $(VIEW_CONTEXT)/netlist_%.tsv $(VIEW_SDCS) \
+  $(foreach corner,$(VIEW_CONTEXT_CORNERS),$(VIEW_CONTEXT)/chip_$(corner).v $(HANDOFF_TOP)/himachal_fc_$(corner).lib)
+	$(call liberty_context,$(call view_mode,$*),$(call view_corner,$*),$(HANDOFF_TOP)/himachal_fc_$(call view_corner,$*).lib,$@)
+
+# The top's Liberty is written in func mode, where the scan inputs are false
+# paths from the port, and the writer keeps no arc on them. Shift mode cannot
+# time them through it.
+VIEW_CONTEXT_ABSENT := liberty:scan_inputs:shift liberty:ring_scan_input:shift
+
+$(VIEW_CONTEXT)/view_context.tsv: scripts/view_context_table.py \
+  $(foreach context,flat netlist liberty,$(foreach run,$(VIEW_CONTEXT_RUNS),$(VIEW_CONTEXT)/$(context)_$(run).tsv))
+	python3 scripts/view_context_table.py $(filter %.tsv,$^) $(addprefix --absent ,$(VIEW_CONTEXT_ABSENT)) --out $@
+
+view-context: $(VIEW_CONTEXT)/view_context.tsv
+
+# the Liberty context on a copy of the slow view with the arcs of
+# lookup_valid taken out, which it must fail on that port
+VIEW_CONTEXT_BAD := $(BUILD)/view_context-bad
+view-context-fails: $(VIEW_CONTEXT)/netlist_func_SS.tsv $(HANDOFF_TOP)/himachal_fc_SS.lib $(HANDOFF_TOP)/himachal_fc.lef
+	mkdir -p $(VIEW_CONTEXT_BAD)
+	awk '/^ *pin\("lookup_valid"\)/ { port = 1 } \
+	  port && /timing\(\)/ { arc = 1 } \
+	  arc { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!depth) arc = 0; next } \
+	  port { level += gsub(/\{/, "{") - gsub(/\}/, "}"); if (!level) port = 0 } \
+	  { print }' $(HANDOFF_TOP)/himachal_fc_SS.lib > $(VIEW_CONTEXT_BAD)/himachal_fc_SS.lib
+	@arcs=$$(awk '/^ *pin\("lookup_valid"\)/,/^    }/' $(HANDOFF_TOP)/himachal_fc_SS.lib | grep -c 'timing()'); \
+	  left=$$(awk '/^ *pin\("lookup_valid"\)/,/^    }/' $(VIEW_CONTEXT_BAD)/himachal_fc_SS.lib | grep -c 'timing()'); \
+	  echo "lookup_valid: $$arcs arcs in the view, $$left in the copy"; \
+	  test $$arcs -gt 0 -a $$left -eq 0
+	python3 scripts/view_wrapper.py --lib $(VIEW_CONTEXT_BAD)/himachal_fc_SS.lib --lef $(HANDOFF_TOP)/himachal_fc.lef \
+	  --cell himachal_fc --module himachal_fc_chip --instance u_fc --out $(VIEW_CONTEXT_BAD)/chip_SS.v
+	@if ( $(call liberty_context,func,SS,$(VIEW_CONTEXT_BAD)/himachal_fc_SS.lib,$(VIEW_CONTEXT_BAD)/liberty_func_SS.tsv) ) \
+	  > /dev/null 2>&1; then \
+	  echo "the Liberty context passed a view without the arcs of lookup_valid"; exit 1; \
+	elif grep -q 'lookup_valid has no setup path' $(VIEW_CONTEXT_BAD)/liberty_func_SS.log; then \
+	  grep 'lookup_valid has no' $(VIEW_CONTEXT_BAD)/liberty_func_SS.log; \
+	  echo "the Liberty context failed on lookup_valid, as it must"; \
+	else tail -5 $(VIEW_CONTEXT_BAD)/liberty_func_SS.log; echo "the Liberty context failed for another cause"; exit 1; fi
