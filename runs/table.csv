@@ -60,3 +60,4 @@ top-trial-11f,himachal_fc,11d with the ECO on the open extractor's parasitics; t
 bank-release-1.0,hfc_bank,make signoff from a clean checkout of d134a69 (SIGNOFF PASS),45.95,,12.73,,0,3679,20054,,,release_1_0.rst
 top-release-1.0,himachal_fc,make signoff from a clean checkout of d134a69 (SIGNOFF PASS),6.77,,7.62,,0,10228,51018,,,release_1_0.rst
 top-flat-1.0,himachal_fc,flat timing of both levels on top-release-1.0 (func SS setup; hold at FF),4.25,,5.43,,,,,,,himachal_fc_bank_slack.rst
+top-views-1.0,himachal_fc,the top's Liberty view in a chip-level wrapper against flat timing of both levels on the delivered SPEF (worst port setup at func SS; worst port hold at TT),-36.39,,2.94,,,,,,,himachal_fc_top_views.rst
