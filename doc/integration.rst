@@ -13,7 +13,9 @@ layouts are those of release 1.0 (commit ``d134a69``, tag ``v1.0``), built by
 one ``make signoff`` and one ``make handoff`` from a clean checkout. The
 partition run ``bank-release-1.0`` and the top run ``top-release-1.0`` both
 gave SIGNOFF PASS, and flat timing of both levels on that layout is run
-``top-flat-1.0``. What remains open is listed in the last section.
+``top-flat-1.0``. The top's views were timed against flat timing in run
+``top-views-1.0``, on the same layouts rebuilt from commit ``4905af7``.
+What remains open is listed in the last section.
 
 Views
 -----
@@ -86,9 +88,9 @@ the sign-off command that the SDC sources from the command's installation
 with a reference pin, the register clock pin at the mean clock arrival, and
 before the tree the clock alone. An integration flow that reads these SDCs
 must provide a procedure of that name with the same result, in a session
-that sets ``clock_tree_built`` to 1 and propagates the clocks, or it must
-replace the budget lines with delays from the reference arrivals in
-`Clocks`_.
+that sets ``clock_tree_built`` to 1 and propagates the clocks. Where the top
+is timed as its Liberty cell, no register is visible, and the budgets must be
+moved by the reference arrivals in `Timing through the views`_.
 
 Outline and pins
 ----------------
@@ -425,6 +427,139 @@ chip that times the block flat against these budgets loses the same credit.
 Setup is that of mode ``func`` except in the shift row. Flat timing runs at
 SS and FF only.
 
+Timing through the views
+------------------------
+
+A chip that times the top as its Liberty cell applies the top's SDC of the
+mode at the cell's pins. The budgets then need the arrival of the top's
+reference register, which the cell hides: ``at_mean_arrival`` returns the
+clock alone, and each budget would count from the clock's edge at the pin.
+Each budget must be moved as the reference pin would move it. The late
+arrival is added to the ``-max`` delay of an input and taken off the
+``-min`` delay of an output, and the early arrival is added to the ``-min``
+delay of an input and taken off the ``-max`` delay of an output. The
+arrivals below are those of the register that ``at_mean_arrival`` picks when
+the top's netlist is timed with its SPEF and the partition's views, from the
+clock's edge at the port with the SDC's driving cell. They are the same in
+both modes.
+
+.. list-table:: Reference register arrivals (ps, ``top-views-1.0``)
+   :header-rows: 1
+
+   * - clock
+     - SS, early and late
+     - TT, early and late
+     - FF, early and late
+   * - ``clk``
+     - 519.15, 604.85
+     - 382.77, 446.13
+     - 302.64, 352.39
+   * - ``ring_clk``
+     - 191.73, 222.82
+     - 142.74, 165.06
+     - 113.36, 130.61
+
+Timed in this way in a chip-level wrapper, the Liberty view gives the worst
+setup and hold slack of every lookup and ring input group within 1.6 ps of
+the top's netlist with its SPEF, at SS, TT and FF (run record Top views
+against flat timing). It reads the outputs up to 51 ps worse than the
+netlist does, because a session that sees the top's registers credits back
+the clock path that the reference register shares with the output's
+register. A chip's capture registers share no such path with the top's, so
+the view's output figures stand. With these budgets the view reads -36.4 ps
+of setup on ``result_error`` at func SS, and flat timing of both levels on
+the delivered SPEF reads -17.0 ps there.
+
+Three parts of the top cannot be timed through its Liberty view:
+
+* Resets. The view writes ``rst_n`` and ``ring_rst_n`` as ordinary setup
+  checks against their clocks, with the clock latency inside taken off, and
+  reads them 110 to 463 ps looser than flat timing. In flat timing the path
+  from each pin, with no delay outside, has at least 768.5 ps (``rst_n``)
+  and 3,837.5 ps (``ring_rst_n``) of slack at SS, TT and FF. The chip's own
+  path from its reset source to the pin must take less than that.
+* Scan inputs in ``shift``. The views are written in ``func``, where every
+  path from ``scan_in`` is false, and the view has no arc on any
+  ``scan_in`` pin. A chip must time the shift mode on the top's netlist
+  with its SPEF and the partition's views, which differs from flat timing
+  there only by the reference register of the budgets (up to 18.6 ps at
+  SS).
+* The clock crossings between ``clk`` and ``ring_clk``, which lie inside the
+  top and are timed only on its netlist.
+
+The Liberty writer leaves out every exception given with ``-to`` or
+``-through``, and the views hold the ``func`` mode's case analysis without
+stating it, so the chip must apply the constraints below beside the views. The rows marked for the netlist are
+needed where the chip times the top's netlist instead. The chip writes them
+on the top's pins. ``make handoff`` fails where a delivered SDC lacks a
+command of this table, which it reads from here.
+
+.. list-table:: Boundary constraints beside the views
+   :header-rows: 1
+
+   * - constraint
+     - ports
+     - mode
+     - reason
+   * - ``set_case_analysis 0 [get_ports scan_en]``
+     - ``scan_en``
+     - func
+     - The views are written with ``scan_en`` low and have no arc on it.
+       Their arcs hold only while it stays low.
+   * - ``set_case_analysis 1 [get_ports scan_en]``
+     - ``scan_en``
+     - shift
+     - Selects the scan path. Needed on the netlist, since the views do not
+       describe the shift mode.
+   * - ``set_false_path -from [get_ports {scan_in[*]}]``
+     - ``scan_in``
+     - func
+     - No flop takes its scan input while ``scan_en`` is low. The view
+       already has no arc on ``scan_in``, so this is needed on the netlist.
+   * - ``set_false_path -to [get_ports {scan_out[*]}]``
+     - ``scan_out``
+     - func
+     - The scan outputs have no function. The writer leaves this exception
+       out, so the view keeps a clock-to-output arc on every ``scan_out``.
+   * - ``set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]``
+     - ``rst_n``
+     - func, shift
+     - The assertion must reach the reset synchronizer within one ``clk``
+       period, whatever the clock latency. The view does not keep the
+       bound (see the resets above).
+   * - ``set_false_path -hold -from [get_ports rst_n]``
+     - ``rst_n``
+     - func, shift
+     - An asynchronous assertion has no hold check. The view has no hold
+       arc on ``rst_n``, so this is needed on the netlist.
+   * - ``set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]``
+     - ``ring_rst_n``
+     - func, shift
+     - As for ``rst_n``, within one ``ring_clk`` period.
+   * - ``set_false_path -hold -from [get_ports ring_rst_n]``
+     - ``ring_rst_n``
+     - func, shift
+     - As for ``rst_n``.
+   * - ``set_max_delay 888.8 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]``
+     - none, inside the top
+     - func, shift
+     - Bridge crossings into the core domain, bounded so that the held
+       words arrive before the synchronized level that loads them. Needed
+       on the netlist.
+   * - ``set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]``
+     - none, inside the top
+     - func, shift
+     - The crossings have no hold check. Needed on the netlist.
+   * - ``set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]``
+     - none, inside the top
+     - func, shift
+     - Bridge crossings into the ring domain, bounded in the same way.
+       Needed on the netlist.
+   * - ``set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]``
+     - none, inside the top
+     - func, shift
+     - The crossings have no hold check. Needed on the netlist.
+
 Power
 -----
 
@@ -649,19 +784,21 @@ Open items
        and bank path meets in flat timing all the same
      - ``top-flat-1.0``, ``top-release-1.0``
    * - hand-off views
-     - none
-     - the views are not signed off themselves. No sign-off run reads the
-       top's own Liberty or LEF, and the top's Liberty is written from the
-       ``func`` constraints alone
-     - ``top-release-1.0``
-   * - exceptions in the top's Liberty
-     - none
-     - the Liberty leaves out the exceptions written with ``-to`` or
-       ``-through`` (for example the false path to ``scan_out`` in
-       ``func``), as the layout tool warns when it writes the view. A chip
-       that times the top through its Liberty must apply them from the
-       top's SDC
-     - ``top-release-1.0``
+     - at func SS, -36.4 ps of setup on ``result_error`` through the top's
+       Liberty view with the delivered budgets, -17.0 ps in flat timing on
+       the delivered SPEF, +4.25 ps in flat timing on the open extractor's
+     - the views are not signed off themselves, and they and their SPEF come
+       from the layout tool's extraction, which reads this path 21 ps worse
+       than sign-off's. The view has no common clock path to credit at the
+       outputs (see `Timing through the views`_)
+     - ``top-views-1.0``
+   * - what the top's Liberty cannot time
+     - the resets read 110 to 463 ps loose, and ``scan_in`` has no arc
+     - the writer turns the reset bounds into setup checks that count the
+       clock latency, and the view is written from the ``func`` constraints
+       alone, where paths from ``scan_in`` are false. The chip times these
+       as `Timing through the views`_ says
+     - ``top-views-1.0``
    * - SRAM figures
      - see `Estimates on the SRAM model`_
      - typical-only abstract model

@@ -94,17 +94,25 @@ HANDOFF_FILES := \
     $(foreach mode,$(HANDOFF_MODES),himachal_fc_$(mode).sdc) \
     himachal_fc_bank_slack.rst $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,flat/$(mode)_$(corner).tsv)))
 
+# $(call check_boundary,FUNC_SDC,SHIFT_SDC): the top's SDCs carry every
+# constraint that the integration notes list beside the views
+check_boundary = python3 scripts/check_boundary.py --doc doc/integration.rst \
+  --table 'Boundary constraints beside the views' --sdc func=$(1) --sdc shift=$(2)
+
 # the rebuilt pin order and budgets must equal the committed ones
 handoff: $(HANDOFF_FILES)
 	@for name in pin_order port_budgets; do \
 	  $(call handoff_compare,handoff/hfc_bank_$$name.tsv,$(HANDOFF_BANK)/hfc_bank_$$name.tsv) \
 	  || { echo "handoff: the rebuilt hfc_bank_$$name.tsv differs from handoff/hfc_bank_$$name.tsv"; exit 1; }; \
 	done
+	$(call check_boundary,$(HANDOFF_TOP)/himachal_fc_func.sdc,$(HANDOFF_TOP)/himachal_fc_shift.sdc)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --out $(HANDOFF)/MANIFEST
 
 # the same compare against copies with one row changed, a pin moved by 1 nm
-# and an input budget 10 ps longer, which it must fail
-handoff-fails: $(HANDOFF_PIN_ORDER) $(HANDOFF_BUDGETS)
+# and an input budget 10 ps longer, which it must fail, and the boundary
+# check on a copy of the func SDC without the false path to scan_out
+BOUNDARY_DROPPED := set_false_path -to [get_ports {scan_out[*]}]
+handoff-fails: $(HANDOFF_PIN_ORDER) $(HANDOFF_BUDGETS) $(HANDOFF_TOP)/himachal_fc_func.sdc $(HANDOFF_TOP)/himachal_fc_shift.sdc
 	mkdir -p $(HANDOFF_BAD)
 	awk 'BEGIN { FS = OFS = "\t" } !/^#/ && ++row == 3 { $$6 = sprintf("%.3f", $$6 + 0.001) } { print }' \
 	  handoff/hfc_bank_pin_order.tsv > $(HANDOFF_BAD)/hfc_bank_pin_order.tsv
@@ -120,6 +128,15 @@ handoff-fails: $(HANDOFF_PIN_ORDER) $(HANDOFF_BUDGETS)
 	    echo "the compare failed on the changed hfc_bank_$$name.tsv, as it must"; \
 	  else cat $(HANDOFF_BAD)/$$name.diff; echo "the compare reached no verdict on hfc_bank_$$name.tsv"; exit 1; fi; \
 	done
+	grep -v -x -F '$(BOUNDARY_DROPPED)' $(HANDOFF_TOP)/himachal_fc_func.sdc > $(HANDOFF_BAD)/himachal_fc_func.sdc
+	@test $$(($$(wc -l < $(HANDOFF_TOP)/himachal_fc_func.sdc) - $$(wc -l < $(HANDOFF_BAD)/himachal_fc_func.sdc))) -eq 1 \
+	  || { echo "the copy of the func SDC does not lack exactly one line"; exit 1; }
+	@if $(call check_boundary,$(HANDOFF_BAD)/himachal_fc_func.sdc,$(HANDOFF_TOP)/himachal_fc_shift.sdc) \
+	  2> $(HANDOFF_BAD)/boundary.log; then \
+	  echo "the boundary check passed an SDC without the false path to scan_out"; exit 1; \
+	elif grep -q -F 'lacks "$(BOUNDARY_DROPPED)"' $(HANDOFF_BAD)/boundary.log; then \
+	  cat $(HANDOFF_BAD)/boundary.log; echo "the boundary check failed on the SDC without the false path to scan_out, as it must"; \
+	else cat $(HANDOFF_BAD)/boundary.log; echo "the boundary check failed for another cause"; exit 1; fi
 
 # port slack of the top's delivered views against flat timing of both levels,
 # on the hand-off's netlists, parasitics and constraints. The netlist context
