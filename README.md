@@ -38,6 +38,11 @@ the RTL to GDS and to their hand-off views (run record Release 1.0).
   at SS (5.8 ps at FF). The ports and the bank paths meet all the same. The
   item, its cause and the attempts are in `signoff/pending` and the run
   record Top closure.
+- Open: timed through its Liberty view with the delivered budgets, the top
+  reads -36.4 ps of setup on `result_error` at func SS, and its reset and
+  scan-input timing cannot be taken from that view. The integration notes
+  say how a chip times those parts, and the run record Top views against
+  flat timing gives every port group.
 - Figures that rest on the SRAM's typical-only abstract model (SRAM timing,
   power and static drop) are estimates.
 
@@ -121,7 +126,8 @@ result and is never committed.
 | `make place-bank`, `make place-top` | both levels through placement |
 | `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, flat timing and the own checks |
 | `make signoff-bank` | the partition from a clean checkout to GDS, views and its whole sign-off |
-| `make handoff` | the hand-off views of both levels in `build/handoff` with a checksum list; fails where the rebuilt pin order or port budgets differ from `handoff/` |
+| `make handoff` | the hand-off views of both levels in `build/handoff` with a checksum list; fails where the rebuilt pin order or port budgets differ from `handoff/`, or where the top's delivered SDCs lack a boundary constraint that the integration notes list beside the views |
+| `make view-context` | after `make handoff`: the worst slack of each of the top's port groups, both modes at SS, TT and FF, flat, on the top's netlist and through its Liberty view, in `build/view_context/view_context.tsv` |
 | `make flat-timing` | flat timing of both levels, both modes at SS and FF, and the per-bank slack table |
 | `make check-top-clock` | the top's clock report at SS, TT and FF, with every port register within 30 ps of their mean |
 | `make top-checks` | the top's own checks: scan shift and reset runs of both netlists, cells, pins and chains |
