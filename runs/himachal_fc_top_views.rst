@@ -252,8 +252,11 @@ Checks seen to fail
 ``make view-context-fails`` takes the arcs of ``lookup_valid`` out of a
 copy of the SS Liberty (2 arcs in the view, none in the copy), and the
 Liberty session stops with an error naming ``lookup_valid`` as having no
-setup path, because every port of a timed group must have its own path. The
-table script also stopped on a copy of the reports with one row left out.
+setup path, because every port of a timed group must have its own path. By
+hand, the table script stopped on a copy of the reports with one row left
+out and on a group named absent that the view times, and the wrapper's pin
+check stopped on a copy of the LEF without ``lookup_learn``. A flat session
+peaks at 1.5 GB and takes 36 s.
 
 Open
 ----
