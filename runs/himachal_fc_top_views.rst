@@ -7,17 +7,18 @@ at the top's ports and compared with flat timing of both levels. The run is
 commit ``4905af7``, whose ``make flat-timing`` gives back the figures of
 ``top-flat-1.0`` (+4.25 ps setup at func SS, +9.57 ps hold at SS, +5.43 ps
 at FF). On that folder ``make views-top`` and ``make handoff`` ran without
-rebuilding a layout stage, and ``make view-context`` then timed every mode
-at every corner in three sessions each:
+rebuilding a layout stage, and ``make view-context`` then timed each mode
+at each corner in three sessions.
 
-* flat: both levels' hand-off netlists, every partition copy annotated with
-  the partition's hand-off SPEF and the top with its own, and the top's SDC
-  of the mode;
-* netlist: the top's routed netlist and SPEF with the partition's Liberty
-  views, as the top is signed off;
-* Liberty: the top's Liberty cell in a chip-level wrapper with the same
-  ports, written from the Liberty and checked against the LEF, under the
-  same SDC.
+* The flat session links both levels' hand-off netlists as
+  ``scripts/flat_timing.tcl`` does, annotates every partition copy with the
+  partition's hand-off SPEF and the top with its own, and reads the top's
+  SDC of the mode.
+* The netlist session times the top's routed netlist and SPEF with the
+  partition's Liberty views, as the top is signed off.
+* The Liberty session times the top's Liberty cell in a chip-level wrapper
+  with the same ports under the same SDC. The wrapper is written from the
+  Liberty and checked against the LEF.
 
 All three sessions use the hand-off SPEF, which the views were written from,
 so that the differences belong to the views and not to the extraction. The
@@ -25,10 +26,10 @@ sessions ran on 4 threads.
 
 In the Liberty session ``at_mean_arrival`` finds no register and returns the
 clock alone, so each budget would count from the clock's edge at the pin.
-The session moves every budget by the arrival of the reference register that
-the netlist session picks, as a reference pin would move it: the late
-arrival for input ``-max`` and output ``-min`` delays, the early arrival for
-the others.
+The session therefore moves every budget by the arrival of the reference
+register that the netlist session picks, as a reference pin would move it.
+The late arrival applies to input ``-max`` and output ``-min`` delays, and
+the early arrival to the others.
 
 .. list-table:: Reference registers of the budgets (arrivals in ps)
    :header-rows: 1
@@ -49,19 +50,27 @@ the others.
      - ``clk``
      - 302.64, 352.39
      - 301.11, 346.75 (``u_bank5``)
-   * - SS, TT, FF
+   * - SS
      - ``ring_clk``
-     - 191.73, 222.82; 142.74, 165.06; 113.36, 130.61
-     - the same register and arrivals
+     - 191.73, 222.82
+     - the same register
+   * - TT
+     - ``ring_clk``
+     - 142.74, 165.06
+     - the same register
+   * - FF
+     - ``ring_clk``
+     - 113.36, 130.61
+     - the same register
 
 Results
 -------
 
 Each cell gives the flat slack, then the Liberty session's slack less the
 flat one, then the netlist session's. A positive difference means that the
-view reads more slack than flat timing. The ``func`` and ``shift`` figures
-of the groups in the first table are the same but for the setup slack
-itself, which grows with the shift period.
+view reads more slack than flat timing. In ``shift`` the groups of the
+first table show the same differences, and the same slack but for the setup
+slack of the lookup, result and ring ports, which grows with the period.
 
 .. list-table:: Port groups in mode ``func`` (ps)
    :header-rows: 1
@@ -164,8 +173,10 @@ The resets have no hold check, and the scan ports are false paths in
      - 154.5, -16.5, 0.0
      - 112.2, -12.6, 0.0
 
-Against the netlist session, the Liberty view gives every input group within
-1.6 ps. Every difference over 5 ps has one of the four causes below.
+Against the netlist session, the Liberty view gives every input group that
+it carries within 1.6 ps. Every difference over 5 ps comes from one of the
+first three causes below, and the fourth is why the view has no figure for
+the scan inputs.
 
 Causes
 ------
