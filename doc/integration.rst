@@ -465,12 +465,13 @@ the top's netlist with its SPEF, at SS, TT and FF (run record Top views
 against flat timing). It reads the outputs up to 51 ps worse than the
 netlist does, because a session that sees the top's registers credits back
 the clock path that the reference register shares with the output's
-register. A chip's capture registers share no such path with the top's, so
-the view's output figures stand. With these budgets the view reads -36.4 ps
+register. A chip's capture registers share no clock path inside the top
+with the top's registers, so the view's output figures are the ones that
+hold at the chip. With these budgets the view reads -36.4 ps
 of setup on ``result_error`` at func SS, and flat timing of both levels on
 the delivered SPEF reads -17.0 ps there.
 
-Three parts of the top cannot be timed through its Liberty view:
+Two parts of the top cannot be timed through its Liberty view:
 
 * Resets. The view writes ``rst_n`` and ``ring_rst_n`` as ordinary setup
   checks against their clocks, with the clock latency inside taken off, and
@@ -484,15 +485,14 @@ Three parts of the top cannot be timed through its Liberty view:
   with its SPEF and the partition's views, which differs from flat timing
   there only by the reference register of the budgets (up to 18.6 ps at
   SS).
-* The clock crossings between ``clk`` and ``ring_clk``, which lie inside the
-  top and are timed only on its netlist.
 
 The Liberty writer leaves out every exception given with ``-to`` or
 ``-through``, and the views hold the ``func`` mode's case analysis without
-stating it, so the chip must apply the constraints below beside the views. The rows marked for the netlist are
-needed where the chip times the top's netlist instead. The chip writes them
-on the top's pins. ``make handoff`` fails where a delivered SDC lacks a
-command of this table, which it reads from here.
+stating it, so the chip must apply the constraints below beside the views.
+It writes them on the top's pins. The rows needed on the netlist apply
+where the chip times the top's netlist instead, which holds the clock
+crossings between ``clk`` and ``ring_clk``. ``make handoff`` fails where a
+delivered SDC lacks a command of this table, which it reads from here.
 
 .. list-table:: Boundary constraints beside the views
    :header-rows: 1
@@ -509,8 +509,8 @@ command of this table, which it reads from here.
    * - ``set_case_analysis 1 [get_ports scan_en]``
      - ``scan_en``
      - shift
-     - Selects the scan path. Needed on the netlist, since the views do not
-       describe the shift mode.
+     - Selects the scan path. The views do not describe the scan paths, so
+       this is needed on the netlist.
    * - ``set_false_path -from [get_ports {scan_in[*]}]``
      - ``scan_in``
      - func
