@@ -246,6 +246,15 @@ the top's Liberty and fails if the view ever times them. The scan outputs
 keep their arcs, because the writer leaves out exceptions given with
 ``-to``.
 
+A trial SS view was written by hand with the false path from ``scan_in``
+left out of the view's SDC as well as the driving cells, and not committed.
+It has arcs on every ``scan_in`` pin, and in ``shift`` at SS it gives the
+scan inputs within 1.5 ps of the netlist session (5266.5 and 60.3 ps
+against 5265.1 and 61.1 ps, and ``scan_in[127]`` within 0.02 ps). In
+``func``, with the false path applied at the wrapper as the SDC does, every
+figure equals the delivered view's. Writing the top's views in this way
+would let a chip time its scan inputs through the Liberty.
+
 Extraction
 ----------
 
