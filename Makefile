@@ -178,7 +178,7 @@ early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/pdn.odb
 # checks run whatever the sign-off's verdict, and the target ends with it.
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-top; status=$$?; $(MAKE) -k flat-timing top-checks check-top-clock && exit $$status
+	$(MAKE) signoff-top; status=$$?; $(MAKE) -k flat-timing flat-clock top-checks check-top-clock && exit $$status
 
 # pictures of the placed levels, drawn by the open tools
 pictures: $(BANK)/place.odb $(TOP)/place.odb

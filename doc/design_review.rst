@@ -6,7 +6,8 @@ working concrete cases through it, and the first full pass through sign-off
 was reviewed the same way. Each row below is a fault that was shown with a
 failing case, the change made, and the test or run that covers it. Rows R1
 to R11 come from the first review of the plan, rows S1 to S6 from a second
-reading, and rows C1 to C7 from the review of the first full pass. Bench runs
+reading, rows C1 to C7 from the review of the first full pass, and rows K1
+to K5 from the review of the release 1.1 clock plan. Bench runs
 are named by their ``+test`` value and layout runs as in the run table.
 
 .. list-table::
@@ -239,3 +240,58 @@ are named by their ``+test`` value and layout runs as in the run table.
      - None needed: a bench change (``0158f25``) reaches the pending buffer's
        last entry. The figure counts every procedural line of the partition.
      - sign-off coverage of the partition; run record Top closure
+   * - K1
+     - The layout tool's macro insertion-delay support balances on the
+       partition view's ``max_clock_tree_path`` (278.7 ps at SS), which the
+       SRAM clock pins behind their gates set, where the registers' mean is
+       221.8 ps alone and 215.8 ps in place. The tree builder also replaces
+       earlier trees and forks blocks and registers at the root.
+     - high
+     - The trunk and one trim buffer a branch are built and held first. The
+       tree builder builds the top's register trees on the branch nets
+       alone, and the balance counts the partitions' insertion delay in
+       place at each corner (plan, Clock tree).
+     - flat clock report (``make flat-clock``) and own clock report of
+       top-trunk-12b and top-release-1.1
+   * - K2
+     - The ECO added the partition's insertion delay, timed alone with the
+       partition SDC's BUFx2 driving cell and without derates, to late,
+       derated pin arrivals, and timed the top on the router's own
+       extraction.
+     - high
+     - Every balance figure is a midway arrival, with the insertion delay in
+       place, on the open extractor's parasitics that sign-off uses. Traced
+       on the first trunk layout, the router's own extraction read the top
+       register 9.7 ps later and the partition's clock pin 7.0 ps later
+       than flat timing; on the open extractor's parasitics both agreed
+       within 0.1 ps (run record Clock trunk).
+     - ``trace`` lines of the ECO and of ``make flat-clock``, top-trunk-12a
+       and top-release-1.1
+   * - K3
+     - The gap between the groups moves about 26 ps from SS to FF (flat
+       -31.6 to -5.8 ps), so a balance set at SS alone leaves FF out of the
+       window.
+     - high
+     - With both groups behind the trunk, only the branches below the taps
+       differ. Delay buffers and trim sizes are chosen on the larger of the
+       SS and FF gaps of each branch.
+     - ``make flat-clock`` at SS and FF, top-trunk-12b and top-release-1.1
+   * - K4
+     - The limiting paths are port paths, whose common-path credit depends on
+       the register that ``at_mean_arrival`` picks.
+     - high
+     - Port paths are budgeted with the credit of ``trunk_middle`` alone,
+       which every pick shares with the port registers. The ECO's output
+       hold padding counts only that credit, and every run prints the
+       reference register and the shared node.
+     - ``make flat-clock`` (credit on the worst port, request and return
+       paths), ECO log, top-release-1.0 against top-release-1.1
+   * - K5
+     - Sizing a tap to trim the balance moves that column's banks against
+       the others; the port clock buffers already sit at the largest size.
+     - medium
+     - Each top-only branch has a trim buffer, BUFx5 when built and sized in
+       the ECO from BUFx2 to BUFx12f in steps of 2 to 12 ps; the taps are
+       never sized.
+     - ECO log (trim sizes and gaps), own clock report (port registers'
+       window)

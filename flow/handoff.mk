@@ -27,12 +27,13 @@ handoff_compare = diff -u $(1) $(2)
 # that corner
 TOP_ROUTED_VIEWS := $(TOP_FINAL)/himachal_fc.lef $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/himachal_fc_$(corner).lib)
 TOP_VIEW_ENV = $(LAYOUT_ENV) DESIGN_NAME=himachal_fc RESULTS_DIR=$(TOP) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef'
-$(TOP)/views.sig: $(TOP)/final.odb $(BANK_VIEWS) FORCE
-	$(call stamp,$< $(BANK_VIEWS) flow/common/views.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
+$(TOP)/views.sig: $(TOP)/final.odb $(BANK_VIEWS) $(TOP_FLAT)/himachal_fc.spef FORCE
+	$(call stamp,$< $(BANK_VIEWS) $(TOP_FLAT)/himachal_fc.spef flow/common/views.tcl constraints/himachal_fc_func.sdc $(FLOW_TOOLS))
 $(TOP_FINAL)/himachal_fc.lef: $(TOP)/views.sig
 	mkdir -p $(TOP_FINAL)
 	$(foreach corner,$(HANDOFF_CORNERS),\
-	  $(call layout,$(TOP_VIEW_ENV) CORNER=$(corner) LIB_FILES='$(LIB_FILES_$(corner)) $(BANK_ROUTED)/hfc_bank_$(corner).lib',\
+	  $(call layout,$(TOP_VIEW_ENV) CORNER=$(corner) LIB_FILES='$(LIB_FILES_$(corner)) $(BANK_ROUTED)/hfc_bank_$(corner).lib' \
+	  OPEN_SPEF=$(TOP_FLAT)/himachal_fc.spef,\
 	  flow/common/views.tcl,$(TOP_FINAL)/views_$(corner).log);)
 	$(call handoff_check,$(TOP_ROUTED_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/himachal_fc_$(corner).spef))
 $(filter %.lib,$(TOP_ROUTED_VIEWS)) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_FINAL)/himachal_fc_$(corner).spef): \
