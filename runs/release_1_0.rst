@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit ``d134a69``, tagged ``v1.0``. It was built by one
+Release 1.0 is commit ``d134a69``. It was built by one
 ``make -j2 signoff`` and then one ``make handoff`` in a fresh clone of that
 commit, with an empty build folder (08:33 to 10:17 UTC, 1 h 44 min). Both
 commands ended with status 0. The partition's run is ``bank-release-1.0``,

@@ -1,0 +1,167 @@
+Clock trunk for both levels
+===========================
+
+Release 1.0 clocked the top's registers from their own tree, built from the
+``clk`` port, and the partitions' clock pins from a separate trunk. The two
+shared no cell, so every path between the levels and every port path kept
+the full 5% derate on both clock branches, and the two register groups were
+31.6 ps apart at SS in flat timing. Release 1.1 hangs the top's register
+trees from the trunk's column taps, as the plan's Clock tree section now
+describes, and balances them at SS and FF on one basis. This record covers
+the cause of the earlier disagreement between the layout session and flat
+timing, a second disagreement between flat timing and sign-off that the
+work brought to light, the trials, and the figures before and after.
+
+One basis for the balance
+-------------------------
+
+The release's ECO balanced late, derated arrivals of the top's registers
+against late pin arrivals plus the partition's insertion delay timed alone,
+through the partition SDC's BUFx2 driver and without derates. Its figures
+also came from the router's own extraction. Every balance figure is now a
+midway arrival, halfway between early and late, as the port budgets count
+them, and a partition's registers count as its clock pin's midway arrival
+plus the insertion delay in place at that corner.
+
+One register of each level was traced on the release layout (midway
+arrivals at SS, ps). The layout session is the ECO's, with both corners
+loaded and the partition's Liberty view:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - layout session, router's extraction
+     - layout session, open extractor's SPEF
+     - flat timing
+   * - ``u_lookup_port.port_learn`` clock pin
+     - 553.4
+     - 537.5
+     - 537.5
+   * - ``u_bank5/clk``
+     - 355.3
+     - 347.6
+     - 347.6 (first cell behind the pin)
+   * - ``trunk_middle`` output
+     - 227.6
+     - 225.4
+     - 225.4
+
+With the open extractor's parasitics read into the layout session, it gives
+flat timing's figures to 0.1 ps at SS and at FF, so the disagreement is the
+extraction and nothing else in the session. The router's extraction reads
+the clock about 2% slower. The ECO now writes the layout as DEF, extracts it
+with the open extractor (``scripts/extract_layout.tcl``) and reads that
+SPEF wherever it decides on timing: the balance, the port registers, the
+repair, the hold-buffer trim, the sizing and the last report.
+
+Via resistance
+--------------
+
+The first sign-off timing run on a trunk layout (top-trunk-12b) failed setup
+at func SS by 24.4 ps, on ``u_engine.g_port[1].u_port.eng_entry[65]`` into
+``u_bank4/req_entry[65]``, where flat timing read the same path at +7.7 ps.
+Sign-off sets the kit's via resistance on the cut layers before it extracts
+(17.2 ohm on V1 to V3 down to 6.3 ohm on V8 and V9), and the technology LEF
+has none, so flat timing had extracted every via at zero resistance. The
+launch clock alone arrived 13.6 ps later at sign-off. ``extract_layout.tcl``
+now sets the same values from the platform's RC file, and flat timing then
+reads the path at -24.3 ps, as sign-off does.
+
+Every flat figure of release 1.0 was made without via resistance. Measured
+again on the release 1.0 layout with it, flat timing misses setup at func SS
+by 13.2 ps on ``result_error``, where the release record gives +4.2 ps. The
+top's sign-off of release 1.0 was not affected, since sign-off extracts for
+itself. The partition's insertion delay in place is 221.8 ps at SS and
+122.7 ps at FF on this extraction, which the layout now uses.
+
+Trials
+------
+
+.. list-table:: Flat timing of both levels (ps)
+   :header-rows: 1
+
+   * - run
+     - extraction
+     - gap SS
+     - gap FF
+     - port window SS / FF
+     - func SS setup
+     - FF hold
+   * - top-release-1.0
+     - no via resistance
+     - -31.6
+     - -5.8
+     - 11.8 / 17.4
+     - +4.2
+     - +5.4
+   * - top-release-1.0
+     - via resistance
+     - -21.9
+     - +1.8
+     - 22.6 / 26.4
+     - -13.2
+     - +9.2
+   * - top-trunk-12a
+     - no via resistance
+     - -10.3
+     - -7.8
+     - 4.9 / 6.0
+     - +4.9
+     - +12.9
+   * - top-trunk-12b
+     - no via resistance
+     - +0.0
+     - -2.1
+     - 3.1 / 4.1
+     - +5.7
+     - +6.3
+   * - top-trunk-12b
+     - via resistance
+     - -1.9
+     - -3.8
+     - 3.6 / 4.6
+     - -24.3
+     - +5.4
+
+Trial 12a built the trunk and the branches as planned, with one tree on
+each column. The east column held 8,781 of the top's 9,584 registers, and
+its tree arrived 29 ps after the partitions' registers at SS, so columns
+with more than 3,000 registers are now split by x into branches of equal
+size (2,927 each there), whose trees came 25 to 50 ps sooner. The ECO
+balanced on the router's extraction with the insertion delay in place taken
+from the review (209.3 ps), which flat timing reads as 215.8 ps from the
+first cell behind the pin. A branch that stayed early at every trim size
+now gets one more delay buffer in the ECO.
+
+Trial 12b balanced on the open extractor's parasitics and closed every
+branch within 5 ps at both corners. It met flat timing without via
+resistance, and failed sign-off's setup as above. Its trim buffers took
+BUFx2 to BUFx12f, and the port registers needed no delay buffer of their
+own.
+
+Clock power
+-----------
+
+The top's clock network (its clock buffers and their nets) at TT, flat
+timing on the via-resistance extraction (``scripts/clock_power.tcl``). The
+clock network's power does not depend on the workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - top's clock cells
+     - top's clock network (mW)
+     - both levels' clock group (mW)
+   * - top-release-1.0
+     - 408
+     - 6.11
+     - 28.7
+   * - top-trunk-12b
+     - 427
+     - 6.42
+     - 29.0
+
+The trunk does not recover clock power: the trim and delay buffers add
+19 cells and 0.3 mW.
