@@ -61,3 +61,8 @@ bank-release-1.0,hfc_bank,make signoff from a clean checkout of d134a69 (SIGNOFF
 top-release-1.0,himachal_fc,make signoff from a clean checkout of d134a69 (SIGNOFF PASS),6.77,,7.62,,0,10228,51018,,,release_1_0.rst
 top-flat-1.0,himachal_fc,flat timing of both levels on top-release-1.0 (func SS setup; hold at FF),4.25,,5.43,,,,,,,himachal_fc_bank_slack.rst
 top-views-1.0,himachal_fc,the top's Liberty view in a chip-level wrapper against flat timing of both levels on the delivered SPEF (worst port setup at func SS; worst port hold at TT),-36.39,,2.94,,,,,,,himachal_fc_top_views.rst
+top-trunk-12a,himachal_fc,first clock trunk with branches from the column taps; flat timing without via resistance (func SS setup; hold at FF; gap -10.3 ps at SS),4.90,,12.90,,,,,,,himachal_fc_clock_trunk.rst
+top-trunk-12b,himachal_fc,branches split at 3000 registers and the ECO on the open extractor; flat timing without via resistance (gap +0.0 ps at SS; -2.1 ps at FF),5.70,,6.30,,,,,,,himachal_fc_clock_trunk.rst
+top-trunk-12b-signoff,himachal_fc,sign-off timing of 12b (setup failed: -24.4 ps into u_bank4 with via resistance),-24.38,,,,,,,,,himachal_fc_clock_trunk.rst
+top-flat-1.0-vias,himachal_fc,flat timing of top-release-1.0 with the kit's via resistance (func SS setup; hold at FF; gap -21.9 ps at SS),-13.23,,9.18,,,,,,,himachal_fc_clock_trunk.rst
+top-trunk-12d,himachal_fc,release 1.1 layout with the hold-buffer trim floor at 7 ps; flat timing with via resistance (ECO +7.84 ps setup; gap +0.6 ps at SS),4.90,,4.87,,,,,,,himachal_fc_clock_trunk.rst

@@ -30,6 +30,7 @@ TOP_GRT_REPAIR ?= 0
 TOP_ECO ?= 1
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 10
+TOP_ECO_TRIM_HOLD_FLOOR ?= 7
 
 # the partition's register insertion delay in place, from its clock pin, as
 # flat timing of both levels reads it (plan, Clock tree)
@@ -37,7 +38,7 @@ TOP_BANK_INSERTION_SS ?= 221.8
 TOP_BANK_INSERTION_FF ?= 122.7
 
 TOP_SETTINGS = $(TOP_HOLD_MARGIN) $(TOP_MAX_SKEW) $(TOP_TRUNK_BUFFER) $(TOP_TRUNK_SPACING) \
-  $(TOP_DELAY_BUFFER) $(TOP_TRIM_BUFFER) $(TOP_BRANCH_MIN_REGISTERS) $(TOP_BRANCH_MAX_REGISTERS) $(TOP_TRIM_WINDOW) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) \
+  $(TOP_DELAY_BUFFER) $(TOP_TRIM_BUFFER) $(TOP_BRANCH_MIN_REGISTERS) $(TOP_BRANCH_MAX_REGISTERS) $(TOP_TRIM_WINDOW) $(TOP_GRT_ADJUSTMENT) $(TOP_GRT_REPAIR) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_ECO_TRIM_HOLD_FLOOR) \
   $(TOP_BANK_INSERTION_SS) $(TOP_BANK_INSERTION_FF)
 $(TOP)/backend.settings: FORCE
 	@mkdir -p $(@D)
@@ -77,7 +78,7 @@ $(TOP)/eco.sig: $(TOP)/route.odb $(TOP)/backend.settings FORCE
 	  scripts/extract_layout.tcl $(TOP_BACK_TOOLS))
 $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call layout,$(TOP_BACK_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_SIZING=tools/eco_sizing.tcl,flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
+	  ECO_TRIM_HOLD_FLOOR=$(TOP_ECO_TRIM_HOLD_FLOOR) ECO_SIZING=tools/eco_sizing.tcl,flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
 eco-top: $(TOP)/eco.odb
 
 # fill, final database, DEF, netlist and parasitics, from the repaired
