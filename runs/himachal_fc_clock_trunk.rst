@@ -140,6 +140,32 @@ resistance, and failed sign-off's setup as above. Its trim buffers took
 BUFx2 to BUFx12f, and the port registers needed no delay buffer of their
 own.
 
+Trial 12c was the first release run of 1.1 (commit ``31d6f8d``, run
+release-1.1a), which balanced and repaired on the extraction with via
+resistance. Its partition gave SIGNOFF PASS, and its top balanced every
+branch within 5 ps at both corners, but the top's sign-off failed setup at
+func SS by 1.9 ps on ``lookup_key[21]`` into ``u_lookup_port.port_key[21]``
+(7 endpoints, 8.5 ps in all). That path carried six hold buffers
+(BUFx2, 28 ps each at SS and 11 ps at FF) and kept 17.9 ps of hold at FF,
+because the ECO's trim of hold buffers on setup-critical paths stopped at
+the hold repair's margin of 10 ps, and one buffer fewer would have left
+6.6 ps. The run was stopped after that check.
+
+::
+
+   FAIL  slack        41 of 42 items passed, 3003 s
+           fail setup/func/SS: -0.001922 ns (at least 0), lookup_key[21] to
+           u_lookup_port.port_key[21]$_DFF_P_/D; 7 of 21594 endpoints miss
+
+Trial 12d took the same layout through the ECO again with the trim's floor
+at 7 ps, which removed 65 hold buffers where 12c removed 34. The ECO then
+read +7.8 ps of setup and +7.1 ps of hold on sign-off's parasitics, and flat
+timing of both levels read +4.9 ps of setup (lookup inputs, func SS) and
++4.9 ps of hold at FF (lookup inputs), with the groups 0.6 ps apart at SS
+and 3.0 ps at FF. Flat timing reads the lookup inputs' hold 2.2 ps below the
+ECO, because it counts from another reference register. The floor of 7 ps
+is release 1.1's setting.
+
 Clock power
 -----------
 

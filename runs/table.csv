@@ -66,3 +66,4 @@ top-trunk-12b,himachal_fc,branches split at 3000 registers and the ECO on the op
 top-trunk-12b-signoff,himachal_fc,sign-off timing of 12b (setup failed: -24.4 ps into u_bank4 with via resistance),-24.38,,,,,,,,,himachal_fc_clock_trunk.rst
 top-flat-1.0-vias,himachal_fc,flat timing of top-release-1.0 with the kit's via resistance (func SS setup; hold at FF; gap -21.9 ps at SS),-13.23,,9.18,,,,,,,himachal_fc_clock_trunk.rst
 top-trunk-12d,himachal_fc,release 1.1 layout with the hold-buffer trim floor at 7 ps; flat timing with via resistance (ECO +7.84 ps setup; gap +0.6 ps at SS),4.90,,4.87,,,,,,,himachal_fc_clock_trunk.rst
+top-release-1.1a,himachal_fc,release run of 31d6f8d; sign-off setup failed by 1.9 ps on lookup_key[21] (stopped; partition SIGNOFF PASS),-1.92,,,,,,,,,himachal_fc_clock_trunk.rst
