@@ -9,12 +9,15 @@ them. Ports and protocols are specified in the Himachal-FC interface, and the
 floorplan, clocking and budgets are derived in the Himachal-FC design plan.
 
 Every figure below names the run that produced it, as in the run table. The
-layouts are those of release 1.0 (commit ``d134a69``, tag ``v1.0``), built by
-one ``make signoff`` and one ``make handoff`` from a clean checkout. The
-partition run ``bank-release-1.0`` and the top run ``top-release-1.0`` both
+layouts are those of release 1.1 (commit ``536ab70``), built by one
+``make signoff`` and one ``make handoff`` from a clean checkout. The
+partition run ``bank-release-1.1`` and the top run ``top-release-1.1`` both
 gave SIGNOFF PASS, and flat timing of both levels on that layout is run
-``top-flat-1.0``. The top's views were timed against flat timing in run
-``top-views-1.0``, on the same layouts rebuilt from commit ``4905af7``.
+``top-flat-1.1``. The top's views were timed against flat timing in run
+``top-views-1.1``. Release 1.1 changed the top's clock distribution and
+ECO alone: the partition, the top's floorplan, placement and pins are those
+of release 1.0, and figures of those parts that name a release 1.0 run hold
+for release 1.1 unchanged.
 What remains open is listed in the last section.
 
 Views
@@ -222,14 +225,18 @@ Clocks
 
 The two clocks are asynchronous, and every crossing between them lies inside
 the block. ``clk`` runs from its pin along a balanced trunk in the middle of
-the band, with one tap for each bank column that feeds the two partitions
-facing it. The top's own registers are balanced to the partitions'
-registers, whose arrival is that of the partition's clock pin plus the
-partition's own insertion delay.
+the band to one tap for each bank column. Each tap feeds the two partitions
+facing it and, through a trim buffer, the top's registers nearest that
+column, so every path between the levels and every port path shares the
+trunk down to the node where its two clock paths part. The top's registers
+are balanced to the partitions' registers, whose arrival is that of the
+partition's clock pin plus the partition's insertion delay as flat timing
+reads it in place (221.8 ps at SS, 122.7 ps at FF).
 
 The top's figures come from its own clock report (``check-top-clock``) on
-``top-release-1.0``, and the partition's from ``check-bank-clock`` on
-``bank-release-1.0``. Arrivals are in ps from the clock pin of the level,
+``top-release-1.1``, which adds the partition's insertion delay from its own
+clock report, and the partition's from ``check-bank-clock`` on
+``bank-release-1.1``. Arrivals are in ps from the clock pin of the level,
 midway between early and late.
 
 .. list-table:: Insertion delay and skew (ps)
@@ -242,44 +249,44 @@ midway between early and late.
      - FF
    * - top
      - ``clk`` registers (9,584), mean and range
-     - 562.0 (517.8 to 577.3)
-     - 414.5 (376.7 to 427.9)
-     - 327.5 (291.8 to 339.2)
+     - 552.2 (537.9 to 558.2)
+     - 393.8 (385.0 to 398.3)
+     - 303.9 (297.5 to 310.0)
    * - top
      - ``clk`` skew
-     - 59.6
-     - 51.3
-     - 47.4
+     - 20.3
+     - 13.3
+     - 12.6
    * - top
      - ``ring_clk`` registers (219), mean and skew
-     - 207.3, 2.0
-     - 153.9, 1.8
-     - 122.0, 2.1
+     - 207.1, 2.6
+     - 155.0, 2.4
+     - 123.9, 2.3
    * - top
      - partition clock pins (8), range
-     - 352.7 to 368.6
-     - 252.3 to 263.8
-     - 195.9 to 204.5
+     - 321.1 to 336.6
+     - 230.9 to 242.2
+     - 180.1 to 188.8
    * - top
      - partitions' registers (pin mean plus the partition's insertion)
-     - 582.4
-     - 415.9
-     - 322.1
+     - 550.0
+     - 393.9
+     - 305.9
    * - top
      - top registers minus partitions' registers
-     - -20.5
-     - -1.4
-     - +5.4
+     - +2.2
+     - -0.1
+     - -1.9
    * - top
      - port registers of the lookup and result ports (167), mean and range
-     - 554.5 (550.0 to 575.6)
-     - 401.9 (396.7 to 426.5)
-     - 312.5 (307.0 to 337.9)
+     - 548.6 (546.6 to 556.6)
+     - 393.7 (391.5 to 397.2)
+     - 305.4 (303.0 to 309.0)
    * - top
      - port register farthest from the port registers' mean (at most 30)
-     - 21.1
-     - 24.6
-     - 25.5
+     - 8.0
+     - 3.6
+     - 3.6
    * - partition
      - registers (4,452), mean and range
      - 221.8 (214.2 to 226.3)
@@ -295,6 +302,11 @@ midway between early and late.
      - 278.9 to 282.4
      - 195.2 to 198.5
      - 147.7 to 150.9
+
+Flat timing of both levels (``make flat-clock`` on ``top-release-1.1``)
+gives the balance that the plan asks for: the top's registers lie 0.6 ps
+after the partitions' registers at SS and 3.0 ps before them at FF, against
+at most 10 ps.
 
 The top's sign-off (``top-release-1.0``) counts port budgets from a mean
 ``clk`` arrival of 561.4, 415.3 and 328.8 ps at SS, TT and FF, and a mean
@@ -376,21 +388,20 @@ Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 3 fF,
 at both levels and in both modes.
 
 The top's sign-off times the partitions through their Liberty views, and
-the reference register of its budgets is one of the top's own. Its clock and
-the port registers' clocks share the top's tree from the pin to where they
-part, and sign-off credits that common path back. In flat timing of both
-levels the reference is a partition's register. Its clock leaves the pin on
-the partitions' trunk, which shares no cell with the tree of the top's
-registers, so a port path keeps the full 5% derate on both clock branches
-and gets no common-path credit. Flat timing therefore sees less margin at
-the lookup and result ports than the top's sign-off does.
+the reference register of its budgets is one of the top's own. In flat
+timing of both levels the reference is the register nearest the mean of
+both levels, which can lie in either. Every reference shares the trunk with
+the port registers down to ``trunk_middle``, and the budgets count on that
+common path alone. Output paths get its credit (26.8 ps at SS, 14.5 ps at
+FF). Input paths get none in either analysis, because the timer does not
+credit the common path of an input delay's reference pin.
 
-The top's ECO covers that loss. It delays the clock of port registers that
-arrive 8 ps or more ahead of the mean, takes surplus hold buffers off paths
-with less than 20 ps of setup slack, and pads each core output until its
-hold, timed without the common-path credit, has 20 ps at SS and 5 ps at FF.
-Every port meets in flat timing of ``top-flat-1.0``, as the table shows. A
-chip that times the block flat against these budgets loses the same credit.
+The top's ECO pads each core output until its hold, with the credit of
+``trunk_middle`` and no more, has 20 ps at SS and 5 ps at FF, and takes
+surplus hold buffers off paths with less than 20 ps of setup slack down to a
+floor of 7 ps of hold. The lookup inputs are the limiting paths at both
+corners: their setup at SS and their hold at FF. Flat timing and sign-off
+both extract with the kit's via resistance.
 
 .. list-table:: Timing at sign-off and in flat timing (ps)
    :header-rows: 1

@@ -11,252 +11,252 @@
    * - func
      - SS
      - bank0
-     - +44.4
-     - +77.9
-     - +25.1
-     - +345.4
+     - +9.0
+     - +180.7
+     - +13.8
+     - +336.0
    * - func
      - SS
      - bank1
-     - +120.0
-     - +142.0
-     - +139.7
-     - +219.1
+     - +75.0
+     - +259.4
+     - +122.1
+     - +189.9
    * - func
      - SS
      - bank2
-     - +148.0
-     - +122.8
-     - +224.7
-     - +127.9
+     - +124.8
+     - +223.2
+     - +322.1
+     - +107.5
    * - func
      - SS
      - bank3
-     - +52.2
-     - +87.9
-     - +107.2
-     - +124.3
+     - +9.0
+     - +187.2
+     - +222.7
+     - +107.0
    * - func
      - SS
      - bank4
-     - +46.5
-     - +77.6
-     - +30.9
-     - +340.5
+     - +6.3
+     - +174.5
+     - +16.1
+     - +376.2
    * - func
      - SS
      - bank5
-     - +94.0
-     - +168.2
-     - +142.5
-     - +212.7
+     - +54.2
+     - +246.0
+     - +147.4
+     - +223.7
    * - func
      - SS
      - bank6
-     - +106.3
-     - +157.2
-     - +236.9
-     - +120.9
+     - +106.0
+     - +214.2
+     - +322.1
+     - +109.6
    * - func
      - SS
      - bank7
-     - +48.4
-     - +87.1
-     - +103.9
-     - +140.6
+     - +7.7
+     - +193.1
+     - +176.2
+     - +106.7
    * - func
      - SS
      - whole design
-     - +4.2
-     - +9.6
+     - +4.9
+     - +27.2
      - 
      - 
    * - func
      - FF
      - bank0
-     - +395.2
-     - +30.5
-     - +411.9
-     - +169.0
+     - +360.0
+     - +78.5
+     - +401.0
+     - +180.2
    * - func
      - FF
      - bank1
-     - +440.2
-     - +73.7
-     - +471.2
-     - +97.7
+     - +424.2
+     - +134.8
+     - +470.0
+     - +102.7
    * - func
      - FF
      - bank2
-     - +479.3
-     - +76.1
-     - +558.8
-     - +46.5
+     - +455.6
+     - +114.5
+     - +585.4
+     - +50.6
    * - func
      - FF
      - bank3
-     - +399.6
-     - +53.6
-     - +494.9
-     - +46.4
+     - +367.4
+     - +90.5
+     - +523.5
+     - +47.2
    * - func
      - FF
      - bank4
-     - +387.1
-     - +30.7
-     - +405.8
-     - +168.7
+     - +366.6
+     - +75.8
+     - +392.6
+     - +200.6
    * - func
      - FF
      - bank5
-     - +416.6
-     - +78.8
-     - +489.9
-     - +93.2
+     - +423.0
+     - +114.1
+     - +471.9
+     - +114.5
    * - func
      - FF
      - bank6
-     - +480.3
-     - +91.9
-     - +571.3
-     - +47.5
+     - +449.0
+     - +111.1
+     - +568.2
+     - +49.6
    * - func
      - FF
      - bank7
-     - +411.1
-     - +50.9
-     - +463.6
-     - +53.9
+     - +377.8
+     - +91.0
+     - +495.0
+     - +48.6
    * - func
      - FF
      - whole design
-     - +123.5
-     - +5.4
+     - +140.7
+     - +4.9
      - 
      - 
    * - shift
      - SS
      - bank0
-     - +9155.6
-     - +77.9
-     - +9136.3
-     - +345.4
+     - +9120.2
+     - +180.7
+     - +9125.0
+     - +336.0
    * - shift
      - SS
      - bank1
-     - +9231.1
-     - +142.0
-     - +9250.9
-     - +219.1
+     - +9186.2
+     - +259.4
+     - +9233.3
+     - +189.9
    * - shift
      - SS
      - bank2
-     - +9259.2
-     - +122.8
-     - +9335.9
-     - +127.9
+     - +9236.0
+     - +223.2
+     - +9433.3
+     - +107.5
    * - shift
      - SS
      - bank3
-     - +9163.4
-     - +87.9
-     - +9218.4
-     - +124.3
+     - +9120.2
+     - +187.2
+     - +9333.9
+     - +107.0
    * - shift
      - SS
      - bank4
-     - +9157.7
-     - +77.6
-     - +9142.1
-     - +340.5
+     - +9117.5
+     - +174.5
+     - +9127.3
+     - +376.2
    * - shift
      - SS
      - bank5
-     - +9205.2
-     - +168.2
-     - +9253.7
-     - +212.7
+     - +9165.4
+     - +246.0
+     - +9258.6
+     - +223.7
    * - shift
      - SS
      - bank6
-     - +9217.5
-     - +157.2
-     - +9348.1
-     - +120.9
+     - +9217.2
+     - +214.2
+     - +9433.3
+     - +109.6
    * - shift
      - SS
      - bank7
-     - +9159.6
-     - +87.1
-     - +9215.1
-     - +140.6
+     - +9118.9
+     - +193.1
+     - +9287.4
+     - +106.7
    * - shift
      - SS
      - whole design
-     - +509.6
-     - +9.6
+     - +508.8
+     - +27.2
      - 
      - 
    * - shift
      - FF
      - bank0
-     - +9506.5
-     - +30.5
-     - +9523.0
-     - +169.0
+     - +9471.2
+     - +78.5
+     - +9512.2
+     - +180.2
    * - shift
      - FF
      - bank1
-     - +9551.5
-     - +73.7
-     - +9582.4
-     - +97.7
+     - +9535.4
+     - +134.8
+     - +9581.2
+     - +102.7
    * - shift
      - FF
      - bank2
-     - +9590.5
-     - +76.1
-     - +9670.0
-     - +46.5
+     - +9566.9
+     - +114.5
+     - +9696.6
+     - +50.6
    * - shift
      - FF
      - bank3
-     - +9510.8
-     - +53.6
-     - +9606.1
-     - +46.4
+     - +9478.6
+     - +90.5
+     - +9634.7
+     - +47.2
    * - shift
      - FF
      - bank4
-     - +9498.3
-     - +30.7
-     - +9517.0
-     - +168.7
+     - +9477.8
+     - +75.8
+     - +9503.8
+     - +200.6
    * - shift
      - FF
      - bank5
-     - +9527.8
-     - +78.8
-     - +9601.1
-     - +93.2
+     - +9534.2
+     - +114.1
+     - +9583.1
+     - +114.5
    * - shift
      - FF
      - bank6
-     - +9591.5
-     - +91.9
-     - +9682.5
-     - +47.5
+     - +9560.2
+     - +111.1
+     - +9679.4
+     - +49.6
    * - shift
      - FF
      - bank7
-     - +9522.3
-     - +50.9
-     - +9574.8
-     - +53.9
+     - +9489.0
+     - +91.0
+     - +9606.2
+     - +48.6
    * - shift
      - FF
      - whole design
-     - +710.7
-     - +5.4
+     - +706.1
+     - +4.9
      - 
      - 

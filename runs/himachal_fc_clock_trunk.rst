@@ -166,6 +166,62 @@ and 3.0 ps at FF. Flat timing reads the lookup inputs' hold 2.2 ps below the
 ECO, because it counts from another reference register. The floor of 7 ps
 is release 1.1's setting.
 
+Release 1.1
+-----------
+
+The release run of commit ``536ab70`` gave the layout of trial 12d byte for
+byte (netlist and DEF). Flat timing of both levels on it, with via
+resistance, against release 1.0 on the same extraction (worst path of each
+group, slack and the common-path credit that the timer gave it, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - check
+     - release 1.0, slack (credit)
+     - release 1.1, slack (credit)
+   * - lookup inputs
+     - setup SS
+     - +4.6 (0)
+     - +4.9 (0)
+   * - lookup inputs
+     - hold FF
+     - +9.2 (0)
+     - +4.9 (0)
+   * - ``lookup_ready``, ``result_*``
+     - setup SS
+     - -13.2 (0)
+     - +39.7 (45.0)
+   * - ``lookup_ready``, ``result_*``
+     - hold FF
+     - +25.7 (18.5)
+     - +14.9 (20.9)
+   * - top to partition (request)
+     - setup SS
+     - +7.7 (0)
+     - +6.3 (26.8)
+   * - top to partition (request)
+     - hold FF
+     - +27.1 (0)
+     - +75.8 (24.2)
+   * - partition to top (return)
+     - setup SS
+     - +17.7 (0)
+     - +13.8 (26.8)
+   * - partition to top (return)
+     - hold FF
+     - +35.5 (0)
+     - +47.2 (25.0)
+
+Every port and bank path now shares the trunk to ``trunk_middle`` at least,
+and the request, return and output paths take its credit (26.8 ps at SS,
+14.5 ps at FF). The lookup inputs take none, because the timer does not
+credit the common path of an input delay's reference pin, and they are the
+limiting paths at both corners. The two groups lie 0.6 ps apart at SS and
+3.0 ps at FF (``make flat-clock``), and the port registers lie within 7.4 ps
+of their mean.
+
 Clock power
 -----------
 

@@ -67,3 +67,6 @@ top-trunk-12b-signoff,himachal_fc,sign-off timing of 12b (setup failed: -24.4 ps
 top-flat-1.0-vias,himachal_fc,flat timing of top-release-1.0 with the kit's via resistance (func SS setup; hold at FF; gap -21.9 ps at SS),-13.23,,9.18,,,,,,,himachal_fc_clock_trunk.rst
 top-trunk-12d,himachal_fc,release 1.1 layout with the hold-buffer trim floor at 7 ps; flat timing with via resistance (ECO +7.84 ps setup; gap +0.6 ps at SS),4.90,,4.87,,,,,,,himachal_fc_clock_trunk.rst
 top-release-1.1a,himachal_fc,release run of 31d6f8d; sign-off setup failed by 1.9 ps on lookup_key[21] (stopped; partition SIGNOFF PASS),-1.92,,,,,,,,,himachal_fc_clock_trunk.rst
+bank-release-1.1,hfc_bank,make signoff from a clean checkout of 536ab70 (SIGNOFF PASS),45.95,,12.73,,0,3679,20054,,,release_1_1.rst
+top-release-1.1,himachal_fc,make signoff from a clean checkout of 536ab70 (SIGNOFF FAIL on record alone: cell area 5.4% under release 1.0),4.27,,3.30,,0,9672,51018,,,release_1_1.rst
+top-flat-1.1,himachal_fc,flat timing of both levels on top-release-1.1 with via resistance (func SS setup; hold at FF; gap +0.6 ps at SS),4.90,,4.87,,,,,,,release_1_1.rst
