@@ -21,6 +21,7 @@ WINDOW_UM = 10
 MARGIN_UM = 0.6
 RAN_ON = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 NOT_JUDGED = re.compile(r"(\d+) markers lie in (\d+) rules that stock blocks break too")
+PLACED = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
 def read_layout(path):
@@ -83,6 +84,30 @@ def place_window(path, xs, ys):
     return tuple(int(index) for index in np.unravel_index(order[0], counts.shape))
 
 
+def placements(def_path, lef_path, master):
+    """Outlines in um of every placement of master in the DEF."""
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", Path(lef_path).read_text())
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", Path(def_path).read_text(errors="replace")[:100000])
+    if not size or not units:
+        raise ValueError(f"no SIZE in {lef_path} or no UNITS in {def_path}")
+    width, height, scale = float(size.group(1)), float(size.group(2)), int(units.group(1))
+    outlines = []
+    with open(def_path, errors="replace") as lines:
+        for line in lines:
+            if (found := PLACED.match(line)) and found.group(2) == master:
+                x, y = int(found.group(3)) / scale, int(found.group(4)) / scale
+                turned = found.group(5) in ("E", "W", "FE", "FW")
+                outlines.append((x, y, x + (height if turned else width), y + (width if turned else height)))
+    if not outlines:
+        raise ValueError(f"{def_path} places no {master}")
+    return outlines
+
+
+def squares_inside(outlines, xs, ys):
+    return {(i, j) for i in range(len(xs) - 1) for j in range(len(ys) - 1)
+            if any(x0 <= xs[i] and xs[i + 1] <= x1 and y0 <= ys[j] and ys[j + 1] <= y1 for x0, y0, x1, y1 in outlines)}
+
+
 def read_run(folder, xs, ys):
     folder = Path(folder)
     report = json.loads((folder / "report.json").read_text())
@@ -120,6 +145,9 @@ def read_run(folder, xs, ys):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--gds", required=True, help="the level's whole GDS, for the die's grid")
+    parser.add_argument("--def", dest="def_path", help="the level's DEF, to count the windows inside a macro")
+    parser.add_argument("--lef", help="the macro's LEF, for its size")
+    parser.add_argument("--macro", help="the macro's name")
     parser.add_argument("runs", nargs="+", help="--out folders of the drc runs, in order")
     args = parser.parse_args()
 
@@ -140,6 +168,10 @@ def main():
                 ",".join(run["failed"]))))
         print(f"total\t{total} windows on the die, {len(seen)} checked by these runs "
               f"({100 * len(seen) / total:.1f}%)")
+        if args.macro:
+            inside = squares_inside(placements(args.def_path, args.lef, args.macro), xs, ys)
+            print(f"inside {args.macro}\t{len(inside)} windows lie wholly inside its placements, "
+                  f"{len(inside & seen)} of them checked by these runs")
     except (OSError, ValueError, KeyError, RuntimeError) as error:
         print(f"drc_windows: FAIL, {error}")
         return 1
