@@ -60,3 +60,10 @@ top-trial-11f,himachal_fc,11d with the ECO on the open extractor's parasitics; t
 bank-release-1.0,hfc_bank,make signoff from a clean checkout of d134a69 (SIGNOFF PASS),45.95,,12.73,,0,3679,20054,,,release_1_0.rst
 top-release-1.0,himachal_fc,make signoff from a clean checkout of d134a69 (SIGNOFF PASS),6.77,,7.62,,0,10228,51018,,,release_1_0.rst
 top-flat-1.0,himachal_fc,flat timing of both levels on top-release-1.0 (func SS setup; hold at FF),4.25,,5.43,,,,,,,himachal_fc_bank_slack.rst
+bank-drc-1.0-s0,hfc_bank,DRC and LVS of the rebuilt release 1.0 layout; seed 0 (the release's draw) 37 of 182 windows; 12 rules not judged,,,,,0,,,,,drc_draws.rst
+bank-drc-1.0-s1,hfc_bank,DRC draw seed 1 on the rebuilt release 1.0 layout; 37 windows (15 new) and 52 of 182 distinct; 12 rules not judged,,,,,0,,,,,drc_draws.rst
+bank-drc-1.0-s2,hfc_bank,DRC draw seed 2 on the rebuilt release 1.0 layout; 37 windows (10 new) and 62 of 182 distinct; 11 rules not judged,,,,,0,,,,,drc_draws.rst
+bank-drc-1.0-s3,hfc_bank,DRC draw seed 3 on the rebuilt release 1.0 layout; 37 windows (8 new) and 70 of 182 distinct; 9 rules not judged,,,,,0,,,,,drc_draws.rst
+bank-drc-1.0-s4,hfc_bank,DRC draw seed 4 on the rebuilt release 1.0 layout; 37 windows (4 new) and 74 of 182 distinct; 11 rules not judged,,,,,0,,,,,drc_draws.rst
+bank-equiv-1.0,hfc_bank,equivalence of the rebuilt release 1.0 netlist with the RTL and the synthesized netlist (scan_en at 0; proved),,,,,,,,,,drc_draws.rst
+top-drc-1.0-s0,himachal_fc,DRC draw seed 0 (the release's draw) on the rebuilt release 1.0 layout; 407 of 2035 windows; 17 rules not judged,,,,,0,,,,,drc_draws.rst
