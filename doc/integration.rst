@@ -13,7 +13,9 @@ layouts are those of release 1.0 (commit ``d134a69``, tag ``v1.0``), built by
 one ``make signoff`` and one ``make handoff`` from a clean checkout. The
 partition run ``bank-release-1.0`` and the top run ``top-release-1.0`` both
 gave SIGNOFF PASS, and flat timing of both levels on that layout is run
-``top-flat-1.0``. What remains open is listed in the last section.
+``top-flat-1.0``. The sign-off's DRC, LVS and equivalence checks cover part
+of each level, as the last section states. What remains open is listed
+there.
 
 Views
 -----
@@ -666,3 +668,23 @@ Open items
      - see `Estimates on the SRAM model`_
      - typical-only abstract model
      - ``bank-release-1.0``, ``top-release-1.0``
+   * - DRC coverage
+     - DRC ran on 37 of the partition's 182 windows and on 407 of the top's
+       2,035 windows, with 12 and 17 rules not judged. Five draws of the
+       partition covered 74 windows, with no marker in a judged rule
+     - the sign-off checks a sample of 10 um windows, and counts without
+       judging the rules that stock blocks also break, such as the spacing
+       of M4 and M5 wires and the via arrays under the supply straps
+     - ``bank-drc-1.0-s0`` to ``s4``, ``top-drc-1.0-s0``
+   * - LVS
+     - passed at both levels
+     - LVS traced the GDS's metal and vias to the cells' pins, and no device
+       was extracted
+     - ``bank-release-1.0``, ``top-release-1.0``
+   * - equivalence with the RTL
+     - partition proved; top compared, not proved
+     - equivalence was compared with ``scan_en`` at 0 only. In the top, 20 of
+       31,667 compare points (the hash outputs) rest on 20,000 random cycles,
+       not a proof, and the partition's 12 ``scan_out`` bits were not
+       compared
+     - ``bank-equiv-1.0``, ``top-release-1.0``

@@ -29,6 +29,16 @@ list no rebuilt view and no planted fault, and the kit has no antenna
 rules. ``levels`` does not apply to the partition, which holds no hardened
 block.
 
+A pass of the layout and equivalence checks covers less than the whole
+layout. DRC runs the flow's deck on a sample of 10 um windows, and counts but
+does not judge the rules that stock blocks also break. LVS holds each cell
+to its library's layout and traces the metal and vias to the cells' pins,
+but extracts no device. Equivalence holds ``scan_en`` at 0. The table gives
+the figures, the top's from its release run. The partition's DRC and
+equivalence figures come from runs ``bank-drc-1.0-s0`` and
+``bank-equiv-1.0`` on the same layout rebuilt (run record DRC draws on the
+release 1.0 layouts).
+
 .. list-table:: Main figures of the release run
    :header-rows: 1
 
@@ -71,9 +81,21 @@ block.
    * - line and branch coverage
      - 100%, 100%
      - 97.9%, 97.7%
-   * - DRC violations, LVS, equivalence
-     - 0, pass, pass
-     - 0, pass, pass
+   * - DRC
+     - ran on 37 of the die's 182 windows with 12 rules not judged; no
+       marker in a judged rule
+     - ran on 407 of the die's 2,035 windows with 17 rules not judged; no
+       marker in a judged rule
+   * - LVS
+     - passed; the GDS's metal and vias were traced to the cells' pins, and
+       no device was extracted
+     - passed; the GDS's metal and vias were traced to the cells' pins, and
+       no device was extracted
+   * - equivalence of the routed netlist with the RTL
+     - proved with ``scan_en`` at 0 only; the 12 ``scan_out`` bits were not
+       compared
+     - compared with ``scan_en`` at 0 only; 20 of 31,667 compare points (the
+       hash outputs) rest on 20,000 random cycles, not a proof
 
 The record check compared every main figure with ``runs/signoff.csv``, which
 held the figures of the whole runs of ``bank-closure-10`` and
@@ -201,6 +223,15 @@ routed netlist gives the synthesized netlist's figures.
 What was not checked
 --------------------
 
+- DRC saw 37 of the partition's 182 windows and 407 of the top's 2,035.
+  Four further draws of the partition brought its share to 74 windows, and
+  no draw found a marker in a judged rule (run record DRC draws on the
+  release 1.0 layouts). The 12 and 17 rules that carried markers are judged
+  in no run.
+- LVS extracted no device, so the cells' transistors are taken from the
+  kit's layouts and not compared.
+- Equivalence with the RTL was not checked with ``scan_en`` at 1, and the
+  top's 20 hash outputs rest on random cycles alone.
 - The hand-off views themselves are not signed off: no sign-off run reads
   the top's own Liberty or LEF, and the top's Liberty is written from the
   func constraints alone.
