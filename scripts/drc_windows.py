@@ -69,11 +69,12 @@ def place_window(path, xs, ys):
 
     # two-dimensional difference array, summed up
     counts = np.zeros((columns + 1, lines + 1))
-    for x0, x1, y0, y1 in zip(first_x[inside], last_x[inside] + 1, first_y[inside], last_y[inside] + 1):
-        counts[x0, y0] += 1
-        counts[x1, y0] -= 1
-        counts[x0, y1] -= 1
-        counts[x1, y1] += 1
+    x0, x1 = first_x[inside], last_x[inside] + 1
+    y0, y1 = first_y[inside], last_y[inside] + 1
+    np.add.at(counts, (x0, y0), 1)
+    np.add.at(counts, (x1, y0), -1)
+    np.add.at(counts, (x0, y1), -1)
+    np.add.at(counts, (x1, y1), 1)
     counts = counts.cumsum(0).cumsum(1)[:columns, :lines]
 
     order = np.argsort(counts, axis=None)[::-1]
