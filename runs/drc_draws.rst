@@ -5,10 +5,10 @@ On ASAP7 the sign-off's DRC runs the flow's KLayout deck on a sample of the
 die's 10 um windows, not on the whole die. It draws 36 windows or a fifth of
 them, whichever is more, and favours windows that hold more signal wires.
 Markers in the rules that stock blocks also break are counted but not judged,
-and only the other rules can fail the check. The release runs therefore
-checked 37 of the partition's 182 windows and 407 of the top's 2,035. To see
-more of each die, the drc check was run again on the same layouts with other
-draws (``--seed``).
+and only the other rules can fail the check. Seed 0, the release's draw,
+therefore checks 37 of the partition's 182 windows and 407 of the top's
+2,035. To see more of each die, the drc check was run again on the same
+layouts with other draws (``--seed``).
 
 Layouts and commands
 --------------------
@@ -25,9 +25,8 @@ Each draw was one run at 4 cores, one run at a time::
   signoff run signoff/hfc_bank.toml --only drc --seed N --out build/drc-bank-seedN -j 4
   signoff run signoff/himachal_fc.toml --only drc --seed N --out build/drc-top-seedN -j 4
 
-Seed 0 is the release's draw. The partition's seed 0 ran with ``--only
-drc,lvs``, so that the top could take it as the partition's earlier run. On
-ASAP7 the top's drc did not need it, because the deck checks the
+The partition's seed 0 also ran LVS (``--only drc,lvs``). The top's drc
+needs no earlier run of the partition on ASAP7, because the deck checks the
 partition's shapes wherever a top window covers them. The runs report how
 many windows they drew but not which. ``scripts/drc_windows.py`` places
 every window file of a run on the die's grid and counts the distinct windows
@@ -110,7 +109,8 @@ The partition's die is 125.712 x 133.92 um, a grid of 13 by 14 windows of
      - 869 s
 
 The times are those of the drc check in each report. The machine ran other
-jobs at the same time, so they vary by half. LVS in seed 0 took another
+jobs at the same time, so the same work took from 736 to 1,176 s. LVS in
+seed 0 took another
 144 s and passed (0 of 24,843 nets open, 0 shorts, 0 of 835 ports without
 their label).
 
