@@ -110,9 +110,8 @@ The partition's die is 125.712 x 133.92 um, a grid of 13 by 14 windows of
 
 The times are those of the drc check in each report. The machine ran other
 jobs at the same time, so the same work took from 736 to 1,176 s. LVS in
-seed 0 took another
-144 s and passed (0 of 24,843 nets open, 0 shorts, 0 of 835 ports without
-their label).
+seed 0 took another 144 s and passed (0 of 24,843 nets open, 0 shorts, 0 of
+835 ports without their label).
 
 .. list-table:: Markers by rule in the partition's draws (none judged)
    :header-rows: 1
