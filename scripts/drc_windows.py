@@ -19,14 +19,21 @@ import numpy as np
 
 WINDOW_UM = 10
 MARGIN_UM = 0.6
+FEW_LAYERS = (20, 30)
 RAN_ON = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
 NOT_JUDGED = re.compile(r"(\d+) markers lie in (\d+) rules that stock blocks break too")
 PLACED = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 
-def read_layout(path):
+def read_layout(path, layers=None):
     layout = db.Layout()
-    layout.read(str(path))
+    options = db.LoadLayoutOptions()
+    if layers:
+        options.layer_map = db.LayerMap()
+        for number in layers:
+            options.layer_map.map(db.LayerInfo(number, 0), layout.layer(number, 0))
+        options.create_other_layers = False
+    layout.read(str(path), options)
     tops = layout.top_cells()
     if len(tops) != 1:
         raise ValueError(f"{path} has {len(tops)} top cells")
@@ -41,8 +48,8 @@ def grid(outline):
     return xs, ys
 
 
-def shape_boxes(path):
-    layout, top = read_layout(path)
+def shape_boxes(path, layers=None):
+    layout, top = read_layout(path, layers)
     boxes = [(box.left, box.bottom, box.right, box.top)
              for index in layout.layer_indexes()
              for shape in top.shapes(index).each()
@@ -54,7 +61,11 @@ def place_window(path, xs, ys):
     """The grid square whose window, widened by the cut's margin, touches the
     most of the file's shapes. The cut keeps every shape that touches it, so
     the right square touches all but the copied tap's."""
-    boxes = shape_boxes(path)
+    # the wires of M2 and M3 are enough and read fast; a window with few of
+    # them, such as one over an SRAM, is placed on every layer
+    boxes = shape_boxes(path, FEW_LAYERS)
+    if len(boxes) < 100:
+        boxes = shape_boxes(path)
     if not len(boxes):
         raise ValueError(f"{path} holds no shape")
     # columns i whose widened window [xs[i] - m, xs[i + 1] + m] meets [left, right]
