@@ -10,15 +10,17 @@ floorplan, clocking and budgets are derived in the Himachal-FC design plan.
 
 Every figure below names the run that produced it, as in the run table. The
 layouts are those of release 1.1 (commit ``536ab70``), built by one
-``make signoff`` and one ``make handoff`` from a clean checkout. The
-partition run ``bank-release-1.1`` and the top run ``top-release-1.1`` both
-gave SIGNOFF PASS, and flat timing of both levels on that layout is run
-``top-flat-1.1``. The top's views were timed against flat timing in run
-``top-views-1.1``. Release 1.1 changed the top's clock distribution and
-ECO alone: the partition, the top's floorplan, placement and pins are those
-of release 1.0, and figures of those parts that name a release 1.0 run hold
-for release 1.1 unchanged.
-What remains open is listed in the last section.
+``make signoff`` from a clean checkout. The partition run
+``bank-release-1.1`` gave SIGNOFF PASS. The top run ``top-release-1.1``
+passed every check but the record check, whose recorded cell area was
+release 1.0's, and is not yet signed off. Flat timing of both levels on that
+layout is run ``top-flat-1.1``. Release 1.1 changed the top's clock
+distribution and ECO alone: the partition, the top's floorplan, placement
+and pins are those of release 1.0, and figures of those parts that name a
+release 1.0 run hold for release 1.1 unchanged. The views and the timing
+through them (``top-views-1.0``) are still those of release 1.0. The
+sign-off's DRC, LVS and equivalence checks cover part of each level, as the
+last section states. What remains open is listed there.
 
 Views
 -----
@@ -814,3 +816,23 @@ Open items
      - see `Estimates on the SRAM model`_
      - typical-only abstract model
      - ``bank-release-1.0``, ``top-release-1.0``
+   * - DRC coverage
+     - DRC ran on 37 of the partition's 182 windows and on 407 of the top's
+       2,035 windows, with 12 and 17 rules not judged. Five draws of the
+       partition covered 74 windows, with no marker in a judged rule
+     - the sign-off checks a sample of 10 um windows, and counts without
+       judging the rules that stock blocks also break, such as the spacing
+       of M4 and M5 wires and the via arrays under the supply straps
+     - ``bank-drc-1.0-s0`` to ``s4``, ``top-drc-1.0-s0``
+   * - LVS
+     - passed at both levels
+     - LVS traced the GDS's metal and vias to the cells' pins, and no device
+       was extracted
+     - ``bank-release-1.0``, ``top-release-1.0``
+   * - equivalence with the RTL
+     - partition proved; top compared, not proved
+     - equivalence was compared with ``scan_en`` at 0 only. In the top, 20 of
+       31,667 compare points (the hash outputs) rest on 20,000 random cycles,
+       not a proof, and the partition's 12 ``scan_out`` bits were not
+       compared
+     - ``bank-equiv-1.0``, ``top-release-1.0``
