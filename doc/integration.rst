@@ -310,13 +310,11 @@ gives the balance that the plan asks for: the top's registers lie 0.6 ps
 after the partitions' registers at SS and 3.0 ps before them at FF, against
 at most 10 ps.
 
-The top's sign-off (``top-release-1.0``) counts port budgets from a mean
-``clk`` arrival of 561.4, 415.3 and 328.8 ps at SS, TT and FF, and a mean
-``ring_clk`` arrival of 206.3, 153.1 and 121.4 ps. Its port skew, the
-distance of the farthest lookup or result port register from that mean, is
-16.3, 21.1 and 22.9 ps at SS, TT and FF, within its bar of 44.4 ps (5% of the
-period). The own report measures from the port registers' own mean instead,
-so its figures differ.
+The top's sign-off (``top-release-1.1``) reads a ``clk`` latency of
+552.5 ps and a skew of 21.2 ps at SS, and a port skew, the distance of the
+farthest lookup or result port register from the budgets' mean arrival, of
+5.6 ps, within its bar of 44.4 ps (5% of the period). The own report
+measures from the port registers' own mean instead, so its figures differ.
 
 Port budgets
 ------------
@@ -415,27 +413,27 @@ both extract with the kit's via resistance.
    * - partition sign-off
      - +45.9
      - +12.7 (FF)
-     - ``bank-release-1.0``
+     - ``bank-release-1.1``
    * - top sign-off, partitions as views
-     - +6.8 (TT +89.5, FF +129.1)
-     - +7.6 (TT, SS +8.9, FF +10.3)
-     - ``top-release-1.0``
+     - +4.3 (TT +100.7, FF +143.8), lookup inputs
+     - +3.3 (FF; TT +13.8, SS +32.3), lookup inputs
+     - ``top-release-1.1``
    * - top sign-off, shift mode
-     - +508.6
-     - +7.6 (TT)
-     - ``top-release-1.0``
+     - +508.8
+     - +3.3 (FF)
+     - ``top-release-1.1``
    * - flat, whole design
-     - +4.2 (``result_error``)
-     - +5.4 (FF, SS +9.6), result outputs
-     - ``top-flat-1.0``
+     - +4.9 (lookup inputs)
+     - +4.9 (FF, SS +27.2), lookup inputs
+     - ``top-flat-1.1``
    * - flat, worst bank request path
-     - +44.4 (bank 0)
-     - +30.5 (bank 0, FF)
-     - ``top-flat-1.0``
+     - +6.3 (bank 4)
+     - +75.8 (bank 4, FF)
+     - ``top-flat-1.1``
    * - flat, worst bank return path
-     - +25.1 (bank 0)
-     - +46.4 (bank 3, FF)
-     - ``top-flat-1.0``
+     - +13.8 (bank 0)
+     - +47.2 (bank 3, FF)
+     - ``top-flat-1.1``
 
 Setup is that of mode ``func`` except in the shift row. Flat timing runs at
 SS and FF only.
