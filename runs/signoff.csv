@@ -21,7 +21,7 @@ himachal_fc,bench_insert_interval_cycles,28.8
 himachal_fc,bench_lookup_latency_cycles,11
 himachal_fc,bench_lookup_rate_pct,100
 himachal_fc,bench_occupancy_pct,90
-himachal_fc,cell_area_um2,10228.4
+himachal_fc,cell_area_um2,9672.09
 himachal_fc,core_area_um2,198740
 himachal_fc,die_area_um2,198740
 himachal_fc,excepted_endpoints,892
