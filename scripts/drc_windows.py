@@ -61,11 +61,15 @@ def place_window(path, xs, ys):
     """The grid square whose window, widened by the cut's margin, touches the
     most of the file's shapes. The cut keeps every shape that touches it, so
     the right square touches all but the copied tap's."""
-    # the wires of M2 and M3 are enough and read fast; a window with few of
-    # them, such as one over an SRAM, is placed on every layer
-    boxes = shape_boxes(path, FEW_LAYERS)
-    if len(boxes) < 100:
-        boxes = shape_boxes(path)
+    # the wires of M2 and M3 read fast and mostly settle it; a window where
+    # they do not, such as one over an SRAM, is placed on every layer
+    try:
+        return best_square(path, shape_boxes(path, FEW_LAYERS), xs, ys)
+    except ValueError:
+        return best_square(path, shape_boxes(path), xs, ys)
+
+
+def best_square(path, boxes, xs, ys):
     if not len(boxes):
         raise ValueError(f"{path} holds no shape")
     # columns i whose widened window [xs[i] - m, xs[i + 1] + m] meets [left, right]
