@@ -671,11 +671,12 @@ Open items
    * - DRC coverage
      - DRC ran on 37 of the partition's 182 windows and on 407 of the top's
        2,035 windows, with 12 and 17 rules not judged. Five draws of the
-       partition covered 74 windows, with no marker in a judged rule
+       partition covered 74 windows and two of the top 576, with no marker
+       in a judged rule
      - the sign-off checks a sample of 10 um windows, and counts without
        judging the rules that stock blocks also break, such as the spacing
        of M4 and M5 wires and the via arrays under the supply straps
-     - ``bank-drc-1.0-s0`` to ``s4``, ``top-drc-1.0-s0``
+     - ``bank-drc-1.0-s0`` to ``s4``, ``top-drc-1.0-s0`` and ``s1``
    * - LVS
      - passed at both levels
      - LVS traced the GDS's metal and vias to the cells' pins, and no device

@@ -222,16 +222,28 @@ The top's die is 546.048 x 363.96 um, a grid of 55 by 37 windows. Of these,
      - 0
      - 17 (437,908)
      - 8,119 s
+   * - ``top-drc-1.0-s1``
+     - 1
+     - 407
+     - 169
+     - 576
+     - 28.3%
+     - 0
+     - 16 (435,997)
+     - 7,380 s
 
-A top draw took 2 h 15 min at 4 cores, so only one further draw was
-started (see the end of this record). Seed 0 drew 106 of the 1,248 windows
-inside the partitions and 301 of the other 787.
+A top draw took about 2 h at 4 cores, so the top had two draws. Seed 0 drew
+106 of the 1,248 windows inside the partitions and 301 of the other 787.
+The two draws together drew 205 inside and 371 outside.
 
-The top's markers lie in the partition's 12 rules and in five more:
+The top's markers lie in the partition's 12 rules and in five more.
+Seed 0's counts are
 GATE.ACTIVE.S.4 (4), LIG.SDT.S.8 (4), V1.S.4 (8), V6.M7.AUX.2 (42,004) and
-V7.M8.AUX.2 (205,744). The largest counts are LIG.S.4-5 (13,137), M1.S.2
+V7.M8.AUX.2 (205,744) for the five, and LIG.S.4-5 (13,137), M1.S.2
 (13,258), M4.S.5 (12,478), M5.S.5 (4,788), V2.M3.AUX.2 (21,763),
-V4.M5.AUX.2 (47,904) and V5.M6.AUX.2 (76,251). The full lists are in each
+V4.M5.AUX.2 (47,904) and V5.M6.AUX.2 (76,251) for the largest of the
+others. Seed 1's counts are within 10% of these in every rule with over
+100 markers, and it found no GATE.S.1 marker. The full lists are in each
 run's ``drc/violations.txt``.
 
 Equivalence of the partition
@@ -262,7 +274,8 @@ error of those kinds would pass unseen.
 
 Further draws add fewer and fewer new windows. The partition's fifth draw
 found 4 windows not seen before, and five draws together reached 74 of its
-182 windows (40.7%). The draw favours windows with many signal wires, so
+182 windows (40.7%). The top's second draw added 169 windows, for 576 of
+2,035 (28.3%). The draw favours windows with many signal wires, so
 the same dense windows come back and the sparse ones rarely do. Of the 28
 windows that lie wholly inside the four SRAMs, only one was drawn. The
 SRAMs are empty cells in both GDS files in any case.
@@ -271,13 +284,16 @@ What stays unchecked
 --------------------
 
 - 108 of the partition's 182 windows (59.3%) were in none of its five draws.
-- 1,628 of the top's 2,035 windows (80.0%) were not in its seed 0 draw.
-  The inside of a partition is one GDS cell placed eight times, so the
-  partition's own draws stand for all eight copies. The top's metal over
-  and around the partitions is checked only in the top's own windows, of
-  which seed 0 drew 106 of 1,248 over the partitions.
+- 1,459 of the top's 2,035 windows (71.7%) were in neither of its two
+  draws, and 1,628 (80.0%) were not in the release's. The inside of a
+  partition is one GDS cell placed eight times, so the partition's own
+  draws stand for all eight copies. The top's metal over and around the
+  partitions is checked only in the top's own windows, of which the two
+  draws drew 205 of the 1,248 over the partitions.
 - The 12 (partition) and 17 (top) rules that carried markers are not judged
   anywhere.
+- LVS was run again for the partition's seed 0 only, and the top's LVS and
+  equivalence were not run again.
 - A whole-die run was not made. At the rate of these draws it would take
   about 11 h at 4 cores for the top (2,035 windows at 407 per 8,119 s) and
   about 1.4 h for the partition (182 windows at 37 per 1,012 s).

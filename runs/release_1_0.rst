@@ -225,8 +225,8 @@ What was not checked
 
 - DRC saw 37 of the partition's 182 windows and 407 of the top's 2,035.
   Four further draws of the partition brought its share to 74 windows, and
-  no draw found a marker in a judged rule (run record DRC draws on the
-  release 1.0 layouts). The 12 and 17 rules that carried markers are judged
+  one further draw of the top to 576. No draw found a marker in a judged
+  rule (run record DRC draws on the release 1.0 layouts). The 12 and 17 rules that carried markers are judged
   in no run.
 - LVS extracted no device, so the cells' transistors are taken from the
   kit's layouts and not compared.

@@ -67,3 +67,4 @@ bank-drc-1.0-s3,hfc_bank,DRC draw seed 3 on the rebuilt release 1.0 layout; 37 w
 bank-drc-1.0-s4,hfc_bank,DRC draw seed 4 on the rebuilt release 1.0 layout; 37 windows (4 new) and 74 of 182 distinct; 11 rules not judged,,,,,0,,,,,drc_draws.rst
 bank-equiv-1.0,hfc_bank,equivalence of the rebuilt release 1.0 netlist with the RTL and the synthesized netlist (scan_en at 0; proved),,,,,,,,,,drc_draws.rst
 top-drc-1.0-s0,himachal_fc,DRC draw seed 0 (the release's draw) on the rebuilt release 1.0 layout; 407 of 2035 windows; 17 rules not judged,,,,,0,,,,,drc_draws.rst
+top-drc-1.0-s1,himachal_fc,DRC draw seed 1 on the rebuilt release 1.0 layout; 407 windows (169 new) and 576 of 2035 distinct; 16 rules not judged,,,,,0,,,,,drc_draws.rst
