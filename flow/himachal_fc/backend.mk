@@ -31,6 +31,10 @@ TOP_ECO ?= 1
 TOP_ECO_SETUP_MARGIN ?= 10
 TOP_ECO_HOLD_MARGIN ?= 10
 TOP_ECO_TRIM_HOLD_FLOOR ?= 7
+# the lookup inputs' hold buffers are set between these setup (SS) and hold
+# (FF) slacks on the ECO's parasitics, which read 3 to 4 ps above sign-off
+TOP_ECO_INPUT_SETUP ?= 12
+TOP_ECO_INPUT_HOLD ?= 14
 
 # the partition's register insertion delay in place, from its clock pin, as
 # flat timing of both levels reads it (plan, Clock tree)
@@ -72,13 +76,21 @@ $(TOP)/route.odb: $(TOP)/route.sig
 	$(call layout,$(TOP_BACK_ENV),flow/himachal_fc/drt.tcl,$(TOP)/drt.log)
 route-top: $(TOP)/route.odb
 
+# the ECO's own settings, apart, so that they rerun the ECO alone
+TOP_ECO_SETTINGS = $(TOP_ECO_INPUT_SETUP) $(TOP_ECO_INPUT_HOLD)
+$(TOP)/eco.settings: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOP_ECO_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # timing repair on the extracted routed layout
-$(TOP)/eco.sig: $(TOP)/route.odb $(TOP)/backend.settings FORCE
-	$(call stamp,$< flow/himachal_fc/eco.tcl flow/common/eco.tcl flow/himachal_fc/port_registers.tcl tools/eco_sizing.tcl \
+$(TOP)/eco.sig: $(TOP)/route.odb $(TOP)/backend.settings $(TOP)/eco.settings FORCE
+	$(call stamp,$< $(TOP)/eco.settings flow/himachal_fc/eco.tcl flow/common/eco.tcl flow/himachal_fc/port_registers.tcl tools/eco_sizing.tcl \
 	  scripts/extract_layout.tcl $(TOP_BACK_TOOLS))
 $(TOP)/eco.odb: $(TOP)/eco.sig
 	$(call layout,$(TOP_BACK_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_TRIM_HOLD_FLOOR=$(TOP_ECO_TRIM_HOLD_FLOOR) ECO_SIZING=tools/eco_sizing.tcl,flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
+	  ECO_TRIM_HOLD_FLOOR=$(TOP_ECO_TRIM_HOLD_FLOOR) ECO_INPUT_SETUP=$(TOP_ECO_INPUT_SETUP) \
+	  ECO_INPUT_HOLD=$(TOP_ECO_INPUT_HOLD) ECO_SIZING=tools/eco_sizing.tcl,flow/himachal_fc/eco.tcl,$(TOP)/eco.log)
 eco-top: $(TOP)/eco.odb
 
 # fill, final database, DEF, netlist and parasitics, from the repaired
