@@ -283,9 +283,14 @@ are named by their ``+test`` value and layout runs as in the run table.
      - Port paths are budgeted with the credit of ``trunk_middle`` alone,
        which every pick shares with the port registers. The ECO's output
        hold padding counts only that credit, and every run prints the
-       reference register and the shared node.
+       reference register and the shared node. Inputs get no credit from
+       any pick, so the ECO centres each lookup input's hold buffers
+       between its setup at SS and its hold at FF.
      - ``make flat-clock`` (credit on the worst port, request and return
-       paths), ECO log, top-release-1.0 against top-release-1.1
+       paths), ECO log, top-release-1.0 against top-release-1.1; lookup
+       inputs in top-release-1.1b against top-trunk-12e-signoff and
+       top-release-1.1 (run record Clock trunk, Lookup inputs and request
+       paths)
    * - K5
      - Sizing a tap to trim the balance moves that column's banks against
        the others; the port clock buffers already sit at the largest size.

@@ -67,8 +67,8 @@
    * - func
      - SS
      - whole design
-     - +4.9
-     - +27.2
+     - +6.3
+     - +26.7
      - 
      - 
    * - func
@@ -110,7 +110,7 @@
      - FF
      - bank5
      - +423.0
-     - +114.1
+     - +114.0
      - +471.9
      - +114.5
    * - func
@@ -130,8 +130,8 @@
    * - func
      - FF
      - whole design
-     - +140.7
-     - +4.9
+     - +138.8
+     - +12.2
      - 
      - 
    * - shift
@@ -194,7 +194,7 @@
      - SS
      - whole design
      - +508.8
-     - +27.2
+     - +26.7
      - 
      - 
    * - shift
@@ -236,7 +236,7 @@
      - FF
      - bank5
      - +9534.2
-     - +114.1
+     - +114.0
      - +9583.1
      - +114.5
    * - shift
@@ -257,6 +257,6 @@
      - FF
      - whole design
      - +706.1
-     - +4.9
+     - +12.2
      - 
      - 

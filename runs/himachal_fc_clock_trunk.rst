@@ -123,6 +123,20 @@ Trials
      - 3.6 / 4.6
      - -24.3
      - +5.4
+   * - top-trunk-12d
+     - via resistance
+     - +0.6
+     - -3.0
+     - 7.4 / 3.7
+     - +4.9
+     - +4.9
+   * - top-trunk-12e
+     - via resistance
+     - +0.6
+     - -3.0
+     - 7.4 / 3.7
+     - +6.3
+     - +12.2
 
 Trial 12a built the trunk and the branches as planned, with one tree on
 each column. The east column held 8,781 of the top's 9,584 registers, and
@@ -166,10 +180,94 @@ and 3.0 ps at FF. Flat timing reads the lookup inputs' hold 2.2 ps below the
 ECO, because it counts from another reference register. The floor of 7 ps
 is release 1.1's setting.
 
+Lookup inputs and request paths
+-------------------------------
+
+Trial 12d's layout was signed off twice (``top-release-1.1b`` and
+``top-release-1.1c``, run record Release 1.1). Every path met, but the
+closest paths at func SS and at FF were lookup inputs: +4.3 ps of setup on
+``lookup_key[41]`` and +3.3 ps of hold on ``lookup_tag[1]``, against release
+1.0's +6.8 and +10.3 ps. The sign-off reports show the cause.
+
+* An input's budget counts from the reference register's clock pin, and the
+  timer gives that pin no common-path credit against the capturing port
+  register. At SS the setup check pays the reference's late arrival
+  (592.3 ps) against the port register's early one (511.9 ps), and at FF
+  the hold check pays the reference's early arrival (286.4 ps) against the
+  port register's late one (330.3 ps). Sign-off picks the reference at each
+  corner alone, among the top's registers; the ECO, with both corners
+  loaded, and flat timing, among both levels' registers, pick others, and
+  the three read the lookup inputs up to 4 ps apart.
+* Each input's setup at SS and hold at FF therefore share one window, which
+  its hold buffers place. One BUFx2 moves it by 28 to 30 ps at SS and 11 ps
+  at FF, and one BUFx4 by 41 and 17 ps, so the trim of surplus hold buffers
+  leaves an input within one such step of either edge. ``lookup_key[41]``
+  kept six buffers, 4.3 ps of setup and 16.0 ps of hold at FF; one buffer
+  fewer would have left about 4.6 ps of hold, under the trim's floor.
+
+A hold buffer swapped to the low-Vt cell of the same size keeps its place
+and its route, and moves the window by a step of its own: on
+``lookup_key[41]`` one swap gained 7.5 ps of setup at SS for 1.9 ps of hold
+at FF, in a session that reads the reference as sign-off does. Trial 12e
+(commit ``dc19fe9``) adds a step to the ECO after its sizing that centres
+each lookup input between ``ECO_INPUT_SETUP`` and ``ECO_INPUT_HOLD``, 12 and
+14 ps on the ECO's parasitics, which read the lookup inputs 3 to 4 ps above
+sign-off. It swaps the path's BUFx2 hold buffers one at a time and, where
+hold is the shorter side, adds a BUFx2 of either threshold ahead of the
+register, with one swap beside it where that helps. It keeps each change
+that raises the smaller of the two margins. On trial 12d's routed layout it
+swapped 137 hold buffers and added 46 buffers.
+
+.. list-table:: Lookup inputs before and after the centring (ps)
+   :header-rows: 1
+
+   * - analysis
+     - trial 12d, setup SS
+     - trial 12d, hold FF
+     - trial 12e, setup SS
+     - trial 12e, hold FF
+   * - top sign-off (slack and electrical checks)
+     - +4.3 (``lookup_key[41]``)
+     - +3.3 (``lookup_tag[1]``)
+     - +7.3 (``lookup_key[66]``)
+     - +11.3 (``lookup_key[23]``)
+   * - flat timing of both levels
+     - +4.9
+     - +4.9
+     - +7.5
+     - +12.2
+
+Trial 12e's sign-off slack and electrical checks (``top-trunk-12e-signoff``)
+passed 42 of 42 and 13 of 13 items. Its worst hold at TT is +23.3 ps and at
+SS +37.8 ps (``result_learn``), and its worst setup at TT and FF +98.3 and
++142.7 ps. In flat timing the worst setup is now a bank request path, +6.3
+ps into ``u_bank4`` as before, and the worst hold at FF the lookup inputs'
++12.2 ps.
+
+``lookup_key[66]`` kept +7.3 ps at sign-off because its hold buffers are
+BUFx4, which the trial's step does not swap. The request path into
+``u_bank4`` reads +7.9 ps on the ECO's parasitics, where its repeaters
+(BUFx2 and BUFx3 driving 10 to 19 fF at 82 to 93 ps each) were left by the
+ECO's sizing, which laypnr prices against area. In a session on trial 12e's
+ECO database, four of them upsized by hand took that path to +118 ps.
+Trial 12f (a local branch, not merged into this history) swaps hold buffers of every size
+and tries every larger drive on the buffers and inverters of each path under
+20 ps of setup at SS. In the same session the upsizing took 220 cells in
+89 s, and the eight worst paths left, up to +9.4 ps, were lookup inputs.
+In the ECO the step stopped three times with timer errors: it replaced flops
+on the paths with their own cells, then met a port pin as a cell and an
+output port as an endpoint pin. The fourth run (on trial 12d's routed
+layout, after the release had started) upsized 220 cells, swapped 146 hold buffers and added
+45. Its flat timing (``make flat-clock``) reads the lookup inputs at +10.6
+ps of setup at SS and +11.7 ps of hold at FF, the request paths at +14.2 ps
+(+6.3 in trial 12e), the return paths at +25.6 ps (+13.8) and the outputs at
++50.2 ps of setup and +18.4 ps of hold at FF. It was not signed off and is
+not in the release.
+
 Release 1.1
 -----------
 
-The release run of commit ``536ab70`` gave the layout of trial 12d byte for
+The release run of commit ``90b10c8`` gave the layout of trial 12e byte for
 byte (netlist and DEF). Flat timing of both levels on it, with via
 resistance, against release 1.0 on the same extraction (worst path of each
 group, slack and the common-path credit that the timer gave it, ps):
@@ -184,15 +282,15 @@ group, slack and the common-path credit that the timer gave it, ps):
    * - lookup inputs
      - setup SS
      - +4.6 (0)
-     - +4.9 (0)
+     - +7.5 (0)
    * - lookup inputs
      - hold FF
      - +9.2 (0)
-     - +4.9 (0)
+     - +12.2 (0)
    * - ``lookup_ready``, ``result_*``
      - setup SS
      - -13.2 (0)
-     - +39.7 (45.0)
+     - +30.9 (44.9)
    * - ``lookup_ready``, ``result_*``
      - hold FF
      - +25.7 (18.5)
@@ -204,7 +302,7 @@ group, slack and the common-path credit that the timer gave it, ps):
    * - top to partition (request)
      - hold FF
      - +27.1 (0)
-     - +75.8 (24.2)
+     - +75.8 (24.1)
    * - partition to top (return)
      - setup SS
      - +17.7 (0)
@@ -212,15 +310,15 @@ group, slack and the common-path credit that the timer gave it, ps):
    * - partition to top (return)
      - hold FF
      - +35.5 (0)
-     - +47.2 (25.0)
+     - +47.2 (24.9)
 
 Every port and bank path now shares the trunk to ``trunk_middle`` at least,
 and the request, return and output paths take its credit (26.8 ps at SS,
 14.5 ps at FF). The lookup inputs take none, because the timer does not
-credit the common path of an input delay's reference pin, and they are the
-limiting paths at both corners. The two groups lie 0.6 ps apart at SS and
-3.0 ps at FF (``make flat-clock``), and the port registers lie within 7.4 ps
-of their mean.
+credit the common path of an input delay's reference pin; the centring sets
+their margins instead. The two groups lie 0.6 ps apart at SS and 3.0 ps at
+FF (``make flat-clock``), and the port registers lie within 7.4 ps of their
+mean.
 
 Clock power
 -----------

@@ -67,9 +67,18 @@ top-trunk-12b-signoff,himachal_fc,sign-off timing of 12b (setup failed: -24.4 ps
 top-flat-1.0-vias,himachal_fc,flat timing of top-release-1.0 with the kit's via resistance (func SS setup; hold at FF; gap -21.9 ps at SS),-13.23,,9.18,,,,,,,himachal_fc_clock_trunk.rst
 top-trunk-12d,himachal_fc,release 1.1 layout with the hold-buffer trim floor at 7 ps; flat timing with via resistance (ECO +7.84 ps setup; gap +0.6 ps at SS),4.90,,4.87,,,,,,,himachal_fc_clock_trunk.rst
 top-release-1.1a,himachal_fc,release run of 31d6f8d; sign-off setup failed by 1.9 ps on lookup_key[21] (stopped; partition SIGNOFF PASS),-1.92,,,,,,,,,himachal_fc_clock_trunk.rst
-bank-release-1.1,hfc_bank,make signoff from a clean checkout of 536ab70 (SIGNOFF PASS),45.95,,12.73,,0,3679,20054,,,release_1_1.rst
-top-release-1.1,himachal_fc,make signoff from a clean checkout of 536ab70 (SIGNOFF FAIL on record alone: cell area 5.4% under release 1.0),4.27,,3.30,,0,9672,51018,,,release_1_1.rst
-top-flat-1.1,himachal_fc,flat timing of both levels on top-release-1.1 with via resistance (func SS setup; hold at FF; gap +0.6 ps at SS),4.90,,4.87,,,,,,,release_1_1.rst
+bank-release-1.1b,hfc_bank,make signoff from a clean checkout of 536ab70 (SIGNOFF PASS),45.95,,12.73,,0,3679,20054,,,release_1_1.rst
+top-release-1.1b,himachal_fc,make signoff from a clean checkout of 536ab70 (SIGNOFF FAIL on record alone: cell area 5.4% under release 1.0),4.27,,3.30,,0,9672,51018,,,release_1_1.rst
+top-flat-1.1b,himachal_fc,flat timing of both levels on top-release-1.1b with via resistance (func SS setup; hold at FF; gap +0.6 ps at SS),4.90,,4.87,,,,,,,release_1_1.rst
+bank-release-1.1c,hfc_bank,make signoff from a clean checkout of 4ab22ba (SIGNOFF PASS; the layout of bank-release-1.1b),45.95,,12.73,,0,3679,20054,,,release_1_1.rst
+top-release-1.1c,himachal_fc,make signoff from a clean checkout of 4ab22ba (SIGNOFF PASS; the layout of top-release-1.1b; lookup inputs +4.3 ps setup and +3.3 ps hold at FF),4.27,,3.30,,0,9672,51018,,,release_1_1.rst
+top-trunk-12e,himachal_fc,ECO centres the lookup inputs (dc19fe9: 137 hold buffers swapped to low Vt and 46 added); flat timing with via resistance (func SS setup on the u_bank4 request path; hold at FF),6.27,,12.22,,,,,,,himachal_fc_clock_trunk.rst
+top-trunk-12e-signoff,himachal_fc,sign-off slack and electrical checks on top-trunk-12e (42 of 42 and 13 of 13 items; setup lookup_key[66]; hold at FF lookup_key[23]),7.30,,11.30,,,,,,,himachal_fc_clock_trunk.rst
+top-trunk-12f,himachal_fc,ECO with upsizing of paths under 20 ps and hold-buffer swaps of every size (fourth run; three stopped on timer errors; a local branch not merged); flat-clock figures (lookup inputs setup at SS; hold at FF),10.6,,11.7,,,,,,,himachal_fc_clock_trunk.rst
+bank-release-1.1,hfc_bank,make signoff from a clean checkout of 90b10c8 (SIGNOFF PASS; the layout of bank-release-1.1b),45.95,,12.73,,0,3679,20054,,,release_1_1.rst
+top-release-1.1,himachal_fc,make signoff from a clean checkout of 90b10c8 (SIGNOFF PASS; the layout of top-trunk-12e; setup lookup_key[66]; hold at FF lookup_key[23]),7.31,,11.34,,0,9675,51018,,,release_1_1.rst
+top-flat-1.1,himachal_fc,flat timing of both levels on top-release-1.1 with via resistance (func SS setup on the u_bank4 request path; hold at FF; gap +0.6 ps at SS),6.27,,12.22,,,,,,,release_1_1.rst
+top-views-1.1,himachal_fc,the top's hand-off views of release 1.1 timed against flat timing and the netlist (make view-context),,,,,,,,,,himachal_fc_top_views.rst
 bank-drc-1.0-s0,hfc_bank,DRC and LVS of the rebuilt release 1.0 layout; seed 0 (the release's draw) 37 of 182 windows; 12 rules not judged,,,,,0,,,,,drc_draws.rst
 bank-drc-1.0-s1,hfc_bank,DRC draw seed 1 on the rebuilt release 1.0 layout; 37 windows (15 new) and 52 of 182 distinct; 12 rules not judged,,,,,0,,,,,drc_draws.rst
 bank-drc-1.0-s2,hfc_bank,DRC draw seed 2 on the rebuilt release 1.0 layout; 37 windows (10 new) and 62 of 182 distinct; 11 rules not judged,,,,,0,,,,,drc_draws.rst

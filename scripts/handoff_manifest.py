@@ -15,7 +15,7 @@ MODES = {"func": "functional mode", "shift": "scan shift mode"}
 
 KINDS = [("*.v", "routed netlist"), ("*.gds", "layout"), ("*.lef", "abstract")]
 KINDS += [(f"*_{corner}.lib", f"timing model, {name}") for corner, name in CORNERS.items()]
-KINDS += [(f"*_{corner}.spef", f"parasitics, extracted in the {name} session") for corner, name in CORNERS.items()]
+KINDS += [(f"*_{corner}.spef", f"parasitics for the {name} views") for corner, name in CORNERS.items()]
 KINDS += [(f"*_{mode}.sdc", f"constraints, {name}") for mode, name in MODES.items()]
 KINDS += [
     ("*_pin_order.tsv", "pin order, the same for every placement"),

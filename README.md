@@ -24,43 +24,44 @@ and the return chains, merge and engine at the east end. The full picture is
 | release | commit | run record | what it changed |
 |---|---|---|---|
 | 1.0 | `d134a69` | Release 1.0 | both levels from the RTL to GDS and hand-off views, signed off |
-| 1.1 | `536ab70` | Release 1.1 | one clock trunk for both levels: the top's register trees hang from the trunk's column taps through trim buffers, balanced with the partitions' registers at SS and FF; the ECO and flat timing extract as sign-off does, with the kit's via resistance; the top's hand-off views take those parasitics |
+| 1.1 | `90b10c8` | Release 1.1 | one clock trunk for both levels: the top's register trees hang from the trunk's column taps through trim buffers, balanced with the partitions' registers at SS and FF; the ECO and flat timing extract as sign-off does, with the kit's via resistance, and the ECO centres each lookup input between its setup and hold; the top's hand-off views take those parasitics |
 
 A release is named by its commit. Each was built by one `make signoff` and
 one `make handoff` from a clean checkout of that commit.
 
 ## Status
 
-Release 1.1 is commit `536ab70` (run record Release 1.1). It changes the
+Release 1.1 is commit `90b10c8` (run record Release 1.1). It changes the
 top's clock distribution: one trunk now carries `clk` to the partitions'
 clock pins and, through a trim buffer on each column tap, to the top's
-register trees (plan, Clock tree; run record Clock trunk).
+register trees (plan, Clock tree; run record Clock trunk). Its ECO also
+centres each lookup input's hold buffers between its setup and its hold.
 
-- SIGNOFF PASS at `hfc_bank` (28 checks passed). At `himachal_fc` the release run passed 29 checks and failed `record` alone, whose cell area of 9,672 um2 lies 5.4% under the 10,228 um2 recorded from release 1.0; `runs/signoff.csv` now holds the release run's figures, and the top stays not signed off until a whole run passes on them. Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS
-  counts as signed off.
+- SIGNOFF PASS at both levels: `hfc_bank` 29 checks passed, `himachal_fc` 30 checks passed. Sign-off is the machine's `signoff` command, and only its SIGNOFF PASS counts as signed off.
 - The top's registers and the partitions' registers are balanced: flat
   timing puts their mean clock arrivals 0.6 ps apart at SS and 3.0 ps at FF
   (release 1.0: 31.6 and 5.8 ps). The port registers lie within 8.0 ps of
   their mean. Every port and bank path shares the trunk down to
   `trunk_middle` at least.
-- Flat timing of both levels, in both modes at SS and FF, meets: worst setup
-  +4.9 ps and worst hold +4.9 ps at FF, both on the lookup inputs. Flat
-  timing now extracts with the kit's via resistance, as sign-off does; the
-  release 1.0 layout reads -13.2 ps of setup and +9.2 ps of hold at FF that
-  way, where the release 1.0 record gives +4.2 and +5.4 ps.
+- Margins at least release 1.0's: the top's sign-off reads +7.3 ps of setup at func SS
+  and +11.3 ps of hold at FF (release 1.0: +6.8 and +10.3 ps). Flat timing of both
+  levels, in both modes at SS and FF, reads +6.3 ps of setup (a bank request
+  path) and +12.2 ps of hold at FF (lookup inputs), against release 1.0's
+  published +4.2 and +5.4 ps. Flat timing now extracts with the kit's via
+  resistance, as sign-off does; the release 1.0 layout reads -13.2 ps of
+  setup and +9.2 ps of hold at FF that way.
 - Every own check passes: scan shift through all chains, the four-state
   reset runs, cells, pins, chains, both levels' clock reports and the flat
   clock balance.
-- Open: the lookup inputs hold less margin than release 1.0 reported: +4.3 ps
-  of setup and +3.3 ps of hold at FF at the top's sign-off (release 1.0: +6.8
-  and +10.3 ps), and +4.9 ps of hold at FF in flat timing (+5.4 ps), with
-  every path met (`signoff/pending`, `lookup_input_margin`, three attempts). The clock network's power rose by 0.3 mW (6.42 against
-  6.11 mW at the top), where the plan hoped for a saving.
+- Open: the clock network's power rose by 0.3 mW (6.42 against 6.11 mW at
+  the top), where the plan hoped for a saving.
 - Open: timed through its Liberty view with the delivered budgets, the
-  top's output figures lack the common-path credit that a session seeing
-  the registers gives, and its reset and scan-input timing cannot be taken
-  from that view. The integration notes say how a chip times those parts,
-  and the run record Top views against flat timing gives every port group.
+  top's outputs lack the common-path credit that a session seeing the
+  registers gives, and with the delivered budgets it reads the core outputs
+  short of setup at SS and of hold at FF (`lookup_ready`), where the
+  netlist with its SPEF meets. Its reset and scan-input timing cannot be taken from
+  that view. The integration notes say how a chip times those parts, and
+  the run record Top views against flat timing gives every port group.
 - DRC is judged on a sample of windows and LVS traces metal to the cells'
   pins without extracting devices (run record DRC draws); equivalence is
   compared with `scan_en` at 0, and 20 of the top's compare points rest on
@@ -72,45 +73,45 @@ The figures below come from the release run unless a row names another run.
 
 | target (specification) | limit | measured | run (runs/) | commit |
 |---|---|---|---|---|
-| lookup latency, every bank | 11 cycles | 11 | bench `workload` in `top-release-1.1` | 536ab70 |
-| lookup rate | 100% | 100% | bench `workload` in `top-release-1.1` | 536ab70 |
-| insert interval at 90% occupancy | at most 64 cycles | 28.8 cycles | bench `workload` in `top-release-1.1` | 536ab70 |
-| occupancy reached through learned misses | at least 90% | 90% | bench `workload` in `top-release-1.1` | 536ab70 |
-| workload length | under 50,000 cycles | 43,628 | bench `workload` in `top-release-1.1` | 536ab70 |
-| bench figures of the routed netlist | the goals above | latency 11, rate 100%, insert interval 28.8 to 45.1 cycles, occupancy 90.0 to 90.1%, 42,980 to 44,438 cycles over four start states, the same as the synthesized netlist | gate-level runs in `top-release-1.1` (run record Release 1.1) | 536ab70 |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (lock not compared in that run; `signoff lock` passes) | `bank-release-1.1` | 536ab70 |
-| top whole sign-off | SIGNOFF PASS | SIGNOFF FAIL: 29 checks passed, `record` failed on the cell area (open) | `top-release-1.1` | 536ab70 |
-| testbench mutants, partition | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `bank-release-1.1` | 536ab70 |
-| testbench mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `top-release-1.1` | 536ab70 |
-| partition setup slack, SS with OCV | at least 0 | +45.9 ps (routed, extracted) | `bank-release-1.1` | 536ab70 |
-| partition hold slack | at least 0 | +12.7 ps (FF) | `bank-release-1.1` | 536ab70 |
-| top setup slack, routed and extracted, func SS | at least 0; release 1.0 gave +6.8 ps | +4.3 ps (`lookup_key[41]`); +100.7 ps at TT, +143.8 ps at FF, +508.8 ps in shift mode at SS | `top-release-1.1` | 536ab70 |
-| top hold slack | at least 0 | +3.3 ps (FF); +13.8 ps at TT, +32.3 ps at SS | `top-release-1.1` | 536ab70 |
-| flat setup slack of both levels, both modes | at least 0; release 1.0 gave +4.2 ps, and -13.2 ps with via resistance | +4.9 ps (lookup inputs, func SS); bank paths +6.3 ps (request) and +13.8 ps (return) | `top-flat-1.1` | 536ab70 |
-| flat hold slack of both levels, both modes | at least 0; release 1.0 gave +5.4 ps at FF, and +9.2 ps with via resistance | +4.9 ps at FF (lookup inputs), +27.2 ps at SS | `top-flat-1.1` | 536ab70 |
-| partition utilization | 54% | 55.9% | `check-bank-cells` in `bank-release-1.1` | 536ab70 |
-| partition static drop | at most 1.0% | 0.43% with each SRAM at 2.0 mW (estimate) | `bank-release-1.1` | 536ab70 |
-| top static drop, bumps on a 100 um grid per rail | at most 2.0% | 1.18% (8.2 mV) on the worse rail, each SRAM at 2.0 mW (estimate) | `top-release-1.1` | 536ab70 |
-| power, workload at TT | | 19.40 mW per partition, 193.6 mW in all, 6.42 mW of it in the top's clock network (estimate) | `bank-release-1.1`, `top-release-1.1` | 536ab70 |
-| partition coverage | 90% of lines and branches | 100% of 151 lines and 100% of 58 branches | `bank-release-1.1` | 536ab70 |
-| top coverage | 90% of lines and branches | 97.9% of lines, 97.7% of branches | `top-release-1.1` | 536ab70 |
-| top crossings | every crossing listed with its scheme | passed | `top-release-1.1` | 536ab70 |
-| equivalence, RTL to routed netlist | proved | passed at both levels, compared with `scan_en` at 0 only; at the top 20 of 31,667 compare points (the hash outputs) rest on 20,000 random cycles, not a proof | `bank-release-1.1`, `top-release-1.1` | 536ab70 |
-| top slew and capacitance | at most 320 ps, Liberty's limits | no pin over | `top-release-1.1` | 536ab70 |
-| DRC, LVS, router violations | 0, clean, 0 | 0 router violations; DRC 0 markers in the judged rules on the sampled windows (37 of 182 in the partition, 407 of 2,035 at the top, 12 and 17 stock rules not judged); LVS traced metal and vias to the cells' pins with no device extracted | `bank-release-1.1`, `top-release-1.1`, run record DRC draws | 536ab70 |
-| partition size | about 20,000 cells | 20,067 synthesized, 20,054 logic cells routed | `bank-release-1.1` | 536ab70 |
-| top size | about 49,000 cells (plan, corrected) | 51,195 synthesized, 51,018 logic cells routed; cell area 9,672 um2 (release 1.0: 10,228) | `top-release-1.1` | 536ab70 |
-| SLVT share | at most 35% | 0% in the partition and in the top | `check-bank-cells`, `check-top-cells` | 536ab70 |
-| partition skew and insertion | | 12.1 ps and 221.8 ps at SS, 11.8 ps and 122.0 ps at FF | `check-bank-clock` | 536ab70 |
-| top port registers from their mean | within 30 ps (plan); sign-off's port skew within 44.4 ps | 8.0, 3.6 and 3.6 ps at SS, TT and FF; sign-off 5.6 ps | `check-top-clock`, `top-release-1.1` | 536ab70 |
-| top skew and insertion | | 20.3 ps and 552.2 ps at SS, 12.6 ps and 303.9 ps at FF (release 1.0: 59.6 and 562.0, 47.4 and 327.5) | `check-top-clock` | 536ab70 |
-| top balance with the partitions' registers | within 10 ps at SS and FF (plan) | +0.6 ps at SS, -3.0 ps at FF in flat timing (release 1.0: -31.6 and -5.8) | `make flat-clock` in `top-flat-1.1` | 536ab70 |
-| top clock network power, TT | | 6.42 mW for the top's 427 clock cells and their nets, 29.0 mW for both levels' clock group (release 1.0: 6.11 mW, 408 cells, 28.7 mW) | `scripts/clock_power.tcl` on `top-flat-1.1` | 536ab70 |
+| lookup latency, every bank | 11 cycles | 11 | bench `workload` in `top-release-1.1` | 90b10c8 |
+| lookup rate | 100% | 100% | bench `workload` in `top-release-1.1` | 90b10c8 |
+| insert interval at 90% occupancy | at most 64 cycles | 28.8 cycles | bench `workload` in `top-release-1.1` | 90b10c8 |
+| occupancy reached through learned misses | at least 90% | 90% | bench `workload` in `top-release-1.1` | 90b10c8 |
+| workload length | under 50,000 cycles | 43,628 | bench `workload` in `top-release-1.1` | 90b10c8 |
+| bench figures of the routed netlist | the goals above | latency 11, rate 100%, insert interval 28.8 to 45.1 cycles, occupancy 90.0 to 90.1%, 42,980 to 44,438 cycles over four start states, the same as the synthesized netlist | gate-level runs in `top-release-1.1` (run record Release 1.1) | 90b10c8 |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `bank-release-1.1` | 90b10c8 |
+| top whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | `top-release-1.1` | 90b10c8 |
+| testbench mutants, partition | 85% of 30, 70% of 20 | 30 of 30, 18 of 20 | `bank-release-1.1` | 90b10c8 |
+| testbench mutants, top | 85% of 30, 70% of 20 | 27 of 30, 18 of 20 | `top-release-1.1` | 90b10c8 |
+| partition setup slack, SS with OCV | at least 0 | +45.9 ps (routed, extracted) | `bank-release-1.1` | 90b10c8 |
+| partition hold slack | at least 0 | +12.7 ps (FF) | `bank-release-1.1` | 90b10c8 |
+| top setup slack, routed and extracted, func SS | at least 0; release 1.0 gave +6.8 ps | +7.3 ps (`lookup_key[66]`); +98.3 ps at TT, +142.7 ps at FF, +508.8 ps in shift mode at SS | `top-release-1.1` | 90b10c8 |
+| top hold slack | at least 0 | +11.3 ps (FF, `lookup_key[23]`); +23.3 ps at TT, +37.8 ps at SS | `top-release-1.1` | 90b10c8 |
+| flat setup slack of both levels, both modes | at least 0; release 1.0 gave +4.2 ps, and -13.2 ps with via resistance | +6.3 ps (bank 4 request path, func SS); lookup inputs +7.5 ps, return paths +13.8 ps | `top-flat-1.1` | 90b10c8 |
+| flat hold slack of both levels, both modes | at least 0; release 1.0 gave +5.4 ps at FF, and +9.2 ps with via resistance | +12.2 ps at FF (lookup inputs), +26.7 ps at SS | `top-flat-1.1` | 90b10c8 |
+| partition utilization | 54% | 55.9% | `check-bank-cells` in `bank-release-1.1` | 90b10c8 |
+| partition static drop | at most 1.0% | 0.43% with each SRAM at 2.0 mW (estimate) | `bank-release-1.1` | 90b10c8 |
+| top static drop, bumps on a 100 um grid per rail | at most 2.0% | 1.18% (8.2 mV) on the worse rail, each SRAM at 2.0 mW (estimate) | `top-release-1.1` | 90b10c8 |
+| power, workload at TT | | 19.40 mW per partition, 193.6 mW in all, 6.42 mW of it in the top's clock network (estimate) | `bank-release-1.1`, `top-release-1.1` | 90b10c8 |
+| partition coverage | 90% of lines and branches | 100% of 151 lines and 100% of 58 branches | `bank-release-1.1` | 90b10c8 |
+| top coverage | 90% of lines and branches | 97.9% of lines, 97.7% of branches | `top-release-1.1` | 90b10c8 |
+| top crossings | every crossing listed with its scheme | passed | `top-release-1.1` | 90b10c8 |
+| equivalence, RTL to routed netlist | proved | passed at both levels, compared with `scan_en` at 0 only; at the top 20 of 31,667 compare points (the hash outputs) rest on 20,000 random cycles, not a proof | `bank-release-1.1`, `top-release-1.1` | 90b10c8 |
+| top slew and capacitance | at most 320 ps, Liberty's limits | no pin over | `top-release-1.1` | 90b10c8 |
+| DRC, LVS, router violations | 0, clean, 0 | 0 router violations; DRC 0 markers in the judged rules on the sampled windows (37 of 182 in the partition, 407 of 2,035 at the top, 12 and 17 stock rules not judged); LVS traced metal and vias to the cells' pins with no device extracted | `bank-release-1.1`, `top-release-1.1`, run record DRC draws | 90b10c8 |
+| partition size | about 20,000 cells | 20,067 synthesized, 20,054 logic cells routed | `bank-release-1.1` | 90b10c8 |
+| top size | about 49,000 cells (plan, corrected) | 51,195 synthesized, 51,018 logic cells routed; cell area 9,675 um2 (release 1.0: 10,228) | `top-release-1.1` | 90b10c8 |
+| SLVT share | at most 35% | 0% in the partition and in the top | `check-bank-cells`, `check-top-cells` | 90b10c8 |
+| partition skew and insertion | | 12.1 ps and 221.8 ps at SS, 11.8 ps and 122.0 ps at FF | `check-bank-clock` | 90b10c8 |
+| top port registers from their mean | within 30 ps (plan); sign-off's port skew within 44.4 ps | 8.0, 3.6 and 3.6 ps at SS, TT and FF; sign-off 4.8 ps | `check-top-clock`, `top-release-1.1` | 90b10c8 |
+| top skew and insertion | | 20.3 ps and 552.2 ps at SS, 12.6 ps and 303.9 ps at FF (release 1.0: 59.6 and 562.0, 47.4 and 327.5) | `check-top-clock` | 90b10c8 |
+| top balance with the partitions' registers | within 10 ps at SS and FF (plan) | +0.6 ps at SS, -3.0 ps at FF in flat timing (release 1.0: -31.6 and -5.8) | `make flat-clock` in `top-flat-1.1` | 90b10c8 |
+| top clock network power, TT | | 6.42 mW for the top's 427 clock cells and their nets, 29.0 mW for both levels' clock group (release 1.0: 6.11 mW, 408 cells, 28.7 mW); the sign-off's power check reads 6.42 mW for the top's clock network in `top-release-1.1` | `scripts/clock_power.tcl` on `top-flat-1.1b` | 536ab70 |
 | channels between partitions | at most 12 um | 8.64 um | `top-place-5` | a64a4b2 |
-| die | 1.5 wide to 1 high, 198,741 um2 | 546.05 x 363.96 um (198,740 um2), fixed | `top-release-1.1` | 536ab70 |
-| scan chain length | at most 400 flops | 371 | `sim-bank-scan`, `check-chains` | 536ab70 |
-| scan shift through every chain | every chain | 12 chains of the partition, 128 chains of the top on both clocks | `sim-bank-scan`, `sim-top-scan` | 536ab70 |
-| reset from unknown flops | no control output unknown | passed at both levels | `sim-bank-reset`, `sim-top-reset` | 536ab70 |
+| die | 1.5 wide to 1 high, 198,741 um2 | 546.05 x 363.96 um (198,740 um2), fixed | `top-release-1.1` | 90b10c8 |
+| scan chain length | at most 400 flops | 371 | `sim-bank-scan`, `check-chains` | 90b10c8 |
+| scan shift through every chain | every chain | 12 chains of the partition, 128 chains of the top on both clocks | `sim-bank-scan`, `sim-top-scan` | 90b10c8 |
+| reset from unknown flops | no control output unknown | passed at both levels | `sim-bank-reset`, `sim-top-reset` | 90b10c8 |
 
 ## Layout of the repository
 
