@@ -1,42 +1,66 @@
 Release 1.1
 ===========
 
-Release 1.1 is commit ``536ab70``. It was built by one ``make -j2 signoff``,
+Release 1.1 is commit ``90b10c8``. It was built by one ``make -j2 signoff``,
 then one ``make handoff`` and one ``make view-context``, in a fresh clone of
-that commit with an empty build folder (19:32 to 21:50 UTC for ``make signoff``). ``make signoff`` ended with status 2, because the top's sign-off failed its record check, and went on to flat timing and the own checks, which passed. The partition's
-run is ``bank-release-1.1``, the top's ``top-release-1.1``, flat timing of
-both levels ``top-flat-1.1``, and the views' timing ``top-views-1.1``.
+that commit with an empty build folder and the locked limits beside it
+(01:05 to 04:01 UTC for ``make signoff``), on 8 threads a layout step
+and sign-off. The partition's run is ``bank-release-1.1``, the top's
+``top-release-1.1``, flat timing of both levels ``top-flat-1.1``, and the
+views' timing ``top-views-1.1``.
 
 Release 1.1 changes the top's clock distribution and its ECO (run record
 Clock trunk). The RTL, the partition's layout and views, and the top's
 floorplan, placement and pins are those of release 1.0: the partition's
 clock report and figures came out the same.
 
-An earlier release run of commit ``31d6f8d`` (``top-release-1.1a``) was
-stopped after the top's sign-off failed setup by 1.9 ps on a lookup input.
-Its partition gave SIGNOFF PASS. Commit ``536ab70`` lowers the floor of the
-ECO's hold-buffer trim, and the second run is the release.
+Runs before the release
+-----------------------
+
+Three earlier runs from clean checkouts built the same flow up to the
+lookup inputs' centring in the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - result
+   * - ``top-release-1.1a``
+     - ``31d6f8d``
+     - partition SIGNOFF PASS; the top's sign-off failed setup by 1.9 ps
+       on ``lookup_key[21]``, and the run was stopped
+   * - ``bank-release-1.1b``, ``top-release-1.1b``
+     - ``536ab70``
+     - partition SIGNOFF PASS (28 checks; lock not compared, since the
+       locked limits were put beside the clone after the run began); top
+       SIGNOFF FAIL on ``record`` alone, whose cell area of 9,672 um2 lay
+       5.4% under release 1.0's recorded 10,228 um2. ``runs/signoff.csv``
+       then took that run's figures from a placement run with ``--record``
+       on its build.
+   * - ``bank-release-1.1c``, ``top-release-1.1c``
+     - ``4ab22ba``
+     - SIGNOFF PASS at both levels (29 and 30 checks), on the layout of
+       1.1b byte for byte. Every path met, but the lookup inputs held +4.3
+       ps of setup at func SS and +3.3 ps of hold at FF at the top's
+       sign-off, under release 1.0's +6.8 and +10.3 ps.
+
+Commit ``90b10c8`` adds the ECO step that centres each lookup input between
+its setup at SS and its hold at FF (run record Clock trunk, Lookup inputs
+and request paths), which trial 12e had taken through the top's slack and
+electrical checks. The run of that commit is the release.
 
 Sign-off
 --------
 
 ::
 
-  SIGNOFF PASS hfc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
-  SIGNOFF FAIL himachal_fc (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
-  FAIL  record       19 of 20 items passed, 0 s
-          fail cell_area_um2: 9672.1, recorded as 10228 (within 205)
+  SIGNOFF PASS hfc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS himachal_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 The record check holds the main figures within 2% of ``runs/signoff.csv``,
-which held release 1.0's. The top's cell area fell by 5.4%: the ECO now
-takes 65 surplus hold buffers off setup-critical paths where release 1.0
-took fewer, and the top's register trees are smaller (wire length
-1,401,447 um against 1,425,974 um). Every other figure lay within 2%. A run
-of the placement check with ``--record`` on the release build wrote the
-release's figures into ``runs/signoff.csv``; the top is not signed off until
-a whole run passes on them. The partition's lock check was not compared,
-because that run started before the lock was put beside the clone; the
-top's run compared it and passed, and ``signoff lock`` passes.
+which holds the figures of the 1.1b layout; the release's lie within it
+(cell area 9,675 um2 against 9,672 um2).
 
 .. list-table:: Main figures of the release run
    :header-rows: 1
@@ -47,11 +71,11 @@ top's run compared it and passed, and ``signoff lock`` passes.
      - ``himachal_fc``, release 1.0
    * - setup slack, func SS
      - +45.9 ps
-     - +4.3 ps (TT +100.7 ps, FF +143.8 ps)
+     - +7.3 ps (``lookup_key[66]``; TT +98.3 ps, FF +142.7 ps)
      - +6.8 ps
    * - hold slack, worst corner
      - +12.7 ps (FF)
-     - +3.3 ps (FF; TT +13.8 ps, SS +32.3 ps)
+     - +11.3 ps (FF, ``lookup_key[23]``; TT +23.3 ps, SS +37.8 ps)
      - +7.6 ps (TT; FF +10.3 ps)
    * - setup slack, shift SS
      - 
@@ -59,11 +83,11 @@ top's run compared it and passed, and ``signoff lock`` passes.
      - +508.6 ps
    * - port skew (sign-off), func SS
      - 
-     - 5.6 ps
+     - 4.8 ps
      - 16.3 ps
    * - clock latency and skew, SS
      - 220.5 ps, 13.4 ps
-     - 552.5 ps, 21.2 ps
+     - 552.5 ps, 21.2 ps (``top-release-1.1b``; the centring changes no clock cell)
      - 561.4 ps, 58.4 ps
    * - power (workload, TT, each SRAM at 2.0 mW, estimate)
      - 19.40 mW
@@ -71,7 +95,7 @@ top's run compared it and passed, and ``signoff lock`` passes.
      - 194.2 mW
    * - static drop (estimate on the SRAM model), worse rail
      - 0.43%
-     - 1.18% (8.2 mV)
+     - 1.18% (8.23 mV)
      - 1.17% (8.2 mV)
    * - synthesized and routed logic cells
      - 20,067 and 20,054
@@ -79,11 +103,11 @@ top's run compared it and passed, and ``signoff lock`` passes.
      - 51,195 and 51,018
    * - cell area
      - 3,679 um2
-     - 9,672 um2
+     - 9,675 um2
      - 10,228 um2
    * - wire length
      - 230,684 um
-     - 1,401,447 um
+     - 1,401,485 um
      - 1,425,974 um
    * - mutants caught (all, control)
      - 30 of 30, 18 of 20
@@ -94,11 +118,9 @@ top's run compared it and passed, and ``signoff lock`` passes.
      - 97.9%, 97.7%
      - 97.9%, 97.7%
 
-
-
 What the checks left out, as the command notes it:
 
-- DRC ran the flow's KLayout deck on a sample of 10 um windows: 37 of the partition's 182 windows and 407 of the top's 2,035, with no marker in a judged rule; 12 and 17 rules that stock blocks break too (20,224 and 429,648 markers) are not judged.
+- DRC ran the flow's KLayout deck on a sample of 10 um windows: 37 of the partition's 182 windows and 407 of the top's 2,035, with no marker in a judged rule; 12 and 17 rules that stock blocks break too are not judged.
   Further draws on the release 1.0 layouts are in the run record DRC draws.
 - LVS: the kit has no LVS deck, so the GDS's metal and vias were traced to
   the cells' pins, and no device was extracted. The partitions were traced to
@@ -117,9 +139,7 @@ checks ran ahead of its sign-off. All passed:
 
 - partition cells (utilization 55.9%, SLVT 0%) and clock (insertion 221.8 ps
   and skew 12.1 ps at SS, 122.0 ps and 11.8 ps at FF);
-- the top's clock report: insertion 552.2 ps and skew 20.3 ps at SS,
-  303.9 ps and 12.6 ps at FF, port registers within 8.0, 3.6 and 3.6 ps of
-  their mean at SS, TT and FF;
+- the top's clock report: insertion 552.2 ps and skew 20.3 ps at SS, 303.9 ps and 12.6 ps at FF, port registers within 8.0, 3.6 and 3.6 ps of their mean at SS, TT and FF, the same as the layout of 1.1b;
 - scan shift, reset runs, cells, pins and chains of the top (``make
   top-checks``).
 
@@ -127,19 +147,28 @@ Flat timing and the clock
 -------------------------
 
 Flat timing of both levels, with the kit's via resistance, meets in both
-modes at SS and FF: worst setup +4.9 ps (lookup inputs, func SS), worst
-hold +4.9 ps at FF (lookup inputs) and +27.2 ps at SS. The per-bank table is
-rebuilt in ``runs/himachal_fc_bank_slack.rst``. ``make flat-clock`` puts the
-top's registers 0.6 ps after the partitions' registers at SS and 3.0 ps
-before them at FF, the port registers within 7.4 and 3.7 ps of their mean,
-and names ``trunk_middle`` as the node that the reference register shares
-with every port register (run record Clock trunk, Release 1.1).
+modes at SS and FF: worst setup +6.3 ps (the request path into ``u_bank4``,
+func SS), worst hold +12.2 ps at FF (lookup inputs) and +26.7 ps at SS. The
+lookup inputs read +7.5 ps of setup at SS. The per-bank table is rebuilt in
+``runs/himachal_fc_bank_slack.rst``. ``make flat-clock`` puts the top's
+registers 0.6 ps after the partitions' registers at SS and 3.0 ps before
+them at FF, the port registers within 7.4 and 3.7 ps of their mean, and
+names ``trunk_middle`` as the node that the reference register shares with
+every port register (run record Clock trunk, Release 1.1).
 
 Hand-off
 --------
 
-``make handoff`` and ``make view-context`` on the release build had not
-finished when this record was written; their figures are open.
+``make handoff`` (04:01 to 04:04 UTC) wrote the 29 files of both levels
+into ``build/handoff/`` with their manifest, found the pin order and port
+budgets equal to the committed copies, and found the 20 boundary
+constraints of the integration notes' table in the delivered SDCs. The
+top's three SPEF files are one file, the open extractor's with via
+resistance, under each corner's name; the release's manifest still calls
+each the extraction of its corner's session, which a later commit of the
+manifest script corrects. ``make view-context`` then timed the top's views
+against flat timing and the netlist (run ``top-views-1.1``, run record Top
+views against flat timing, Release 1.1).
 
 Gate-level bench figures
 ------------------------
