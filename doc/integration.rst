@@ -9,18 +9,16 @@ them. Ports and protocols are specified in the Himachal-FC interface, and the
 floorplan, clocking and budgets are derived in the Himachal-FC design plan.
 
 Every figure below names the run that produced it, as in the run table. The
-layouts are those of release 1.1 (commit ``536ab70``), built by one
+layouts are those of release 1.1 (commit ``90b10c8``), built by one
 ``make signoff`` from a clean checkout. The partition run
-``bank-release-1.1`` gave SIGNOFF PASS. The top run ``top-release-1.1``
-passed every check but the record check, whose recorded cell area was
-release 1.0's, and is not yet signed off. Flat timing of both levels on that
-layout is run ``top-flat-1.1``. Release 1.1 changed the top's clock
-distribution and ECO alone: the partition, the top's floorplan, placement
-and pins are those of release 1.0, and figures of those parts that name a
-release 1.0 run hold for release 1.1 unchanged. The views and the timing
-through them (``top-views-1.0``) are still those of release 1.0. The
-sign-off's DRC, LVS and equivalence checks cover part of each level, as the
-last section states. What remains open is listed there.
+``bank-release-1.1`` and the top run ``top-release-1.1`` gave SIGNOFF PASS.
+Flat timing of both levels on that layout is run ``top-flat-1.1``, and the
+views and the timing through them are run ``top-views-1.1``. Release 1.1
+changed the top's clock distribution and ECO alone: the partition, the
+top's floorplan, placement and pins are those of release 1.0, and figures
+of those parts that name a release 1.0 run hold for release 1.1 unchanged.
+The sign-off's DRC, LVS and equivalence checks cover part of each level, as
+the last section states. What remains open is listed there.
 
 Views
 -----
@@ -33,7 +31,7 @@ Views
 committed one. In the table, ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
 ``<mode>`` is ``func`` or ``shift``.
 
-.. list-table:: Hand-off files of release 1.0
+.. list-table:: Hand-off files of release 1.1
    :header-rows: 1
 
    * - files
@@ -58,7 +56,10 @@ committed one. In the table, ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
    * - ``hfc_bank/hfc_bank_<corner>.spef``,
        ``himachal_fc/himachal_fc_<corner>.spef``
      - parasitics
-     - extracted from the routed layout in the session of that corner
+     - the partition's extracted by the layout tool in the session of that
+       corner; the top's is the open extractor's SPEF of flat timing, with
+       the kit's via resistance as sign-off sets it, one file under each
+       corner's name, since the kit has one set of RC rules
    * - ``hfc_bank/hfc_bank_<mode>.sdc``,
        ``himachal_fc/himachal_fc_<mode>.sdc``
      - constraints
@@ -310,10 +311,11 @@ gives the balance that the plan asks for: the top's registers lie 0.6 ps
 after the partitions' registers at SS and 3.0 ps before them at FF, against
 at most 10 ps.
 
-The top's sign-off (``top-release-1.1``) reads a ``clk`` latency of
-552.5 ps and a skew of 21.2 ps at SS, and a port skew, the distance of the
-farthest lookup or result port register from the budgets' mean arrival, of
-5.6 ps, within its bar of 44.4 ps (5% of the period). The own report
+The top's sign-off reads a ``clk`` latency of 552.5 ps and a skew of
+21.2 ps at SS (``top-release-1.1b``, whose clock network release 1.1
+keeps), and a port skew, the distance of the farthest lookup or result port
+register from the budgets' mean arrival, of 4.8 ps (``top-release-1.1``),
+within its bar of 44.4 ps (5% of the period). The own report
 measures from the port registers' own mean instead, so its figures differ.
 
 Port budgets
@@ -399,9 +401,10 @@ credit the common path of an input delay's reference pin.
 The top's ECO pads each core output until its hold, with the credit of
 ``trunk_middle`` and no more, has 20 ps at SS and 5 ps at FF, and takes
 surplus hold buffers off paths with less than 20 ps of setup slack down to a
-floor of 7 ps of hold. The lookup inputs are the limiting paths at both
-corners: their setup at SS and their hold at FF. Flat timing and sign-off
-both extract with the kit's via resistance.
+floor of 7 ps of hold. It then centres each lookup input between its setup
+at SS and its hold at FF, by swapping hold buffers to the low-Vt cell of the
+same size and adding one where hold is short. Flat timing and sign-off both
+extract with the kit's via resistance.
 
 .. list-table:: Timing at sign-off and in flat timing (ps)
    :header-rows: 1
@@ -415,16 +418,16 @@ both extract with the kit's via resistance.
      - +12.7 (FF)
      - ``bank-release-1.1``
    * - top sign-off, partitions as views
-     - +4.3 (TT +100.7, FF +143.8), lookup inputs
-     - +3.3 (FF; TT +13.8, SS +32.3), lookup inputs
+     - +7.3 (TT +98.3, FF +142.7), lookup inputs
+     - +11.3 (FF; TT +23.3, SS +37.8), lookup inputs
      - ``top-release-1.1``
    * - top sign-off, shift mode
      - +508.8
-     - +3.3 (FF)
+     - +11.3 (FF)
      - ``top-release-1.1``
    * - flat, whole design
-     - +4.9 (lookup inputs)
-     - +4.9 (FF, SS +27.2), lookup inputs
+     - +6.3 (bank 4 request path)
+     - +12.2 (FF, SS +26.7), lookup inputs
      - ``top-flat-1.1``
    * - flat, worst bank request path
      - +6.3 (bank 4)
@@ -454,7 +457,7 @@ the top's netlist is timed with its SPEF and the partition's views, from the
 clock's edge at the port with the SDC's driving cell. They are the same in
 both modes.
 
-.. list-table:: Reference register arrivals (ps, ``top-views-1.0``)
+.. list-table:: Reference register arrivals (ps, ``top-views-1.1``)
    :header-rows: 1
 
    * - clock
@@ -462,40 +465,43 @@ both modes.
      - TT, early and late
      - FF, early and late
    * - ``clk``
-     - 519.15, 604.85
-     - 382.77, 446.13
-     - 302.64, 352.39
+     - 512.29, 592.55
+     - 368.64, 424.30
+     - 286.38, 328.94
    * - ``ring_clk``
-     - 191.73, 222.82
-     - 142.74, 165.06
-     - 113.36, 130.61
+     - 190.22, 221.58
+     - 142.90, 165.56
+     - 114.38, 132.13
 
 Timed in this way in a chip-level wrapper, the Liberty view gives the worst
-setup and hold slack of every lookup and ring input group within 1.6 ps of
+setup and hold slack of every lookup and ring input group within 2.2 ps of
 the top's netlist with its SPEF, at SS, TT and FF (run record Top views
-against flat timing). It reads the outputs up to 51 ps worse than the
+against flat timing). It reads the outputs up to 55 ps worse than the
 netlist does, because a session that sees the top's registers credits back
 the clock path that the reference register shares with the output's
 register. A chip's capture registers share no clock path inside the top
 with the top's registers, so the view's output figures are the ones that
-hold at the chip. With these budgets the view reads -36.4 ps
-of setup on ``result_error`` at func SS, and flat timing of both levels on
-the delivered SPEF reads -17.0 ps there.
+hold at the chip. With these budgets the view reads -15.1 ps of setup on
+the core outputs at func SS and -2.5 ps of hold on ``lookup_ready`` at FF,
+where flat timing of both levels on the delivered SPEF reads +26.0 and
++8.6 ps. The top's ECO pads the outputs' hold with the credit of
+``trunk_middle`` counted, which the view cannot give. A chip that times the
+top as its Liberty cell must allow for that credit in its own budgets, or
+time the top's netlist with its SPEF and the partition's views, which meet.
 
 Two parts of the top cannot be timed through its Liberty view:
 
 * Resets. The view writes ``rst_n`` and ``ring_rst_n`` as ordinary setup
   checks against their clocks, with the clock latency inside taken off, and
-  reads them 110 to 463 ps looser than flat timing. In flat timing the path
-  from each pin, with no delay outside, has at least 768.5 ps (``rst_n``)
-  and 3,837.5 ps (``ring_rst_n``) of slack at SS, TT and FF. The chip's own
+  reads them 110 to 479 ps looser than flat timing. In flat timing the path
+  from each pin, with no delay outside, has at least 779.8 ps (``rst_n``)
+  and 3,863.7 ps (``ring_rst_n``) of slack at SS, TT and FF (``top-views-1.1``). The chip's own
   path from its reset source to the pin must take less than that.
 * Scan inputs in ``shift``. The views are written in ``func``, where every
   path from ``scan_in`` is false, and the view has no arc on any
   ``scan_in`` pin. A chip must time the shift mode on the top's netlist
   with its SPEF and the partition's views, which differs from flat timing
-  there only by the reference register of the budgets (up to 18.6 ps at
-  SS).
+  there only by the reference register of the budgets (up to 3.5 ps).
 
 The Liberty writer leaves out every exception given with ``-to`` or
 ``-through``, and the views hold the ``func`` mode's case analysis without
@@ -624,13 +630,13 @@ sign-off configuration of the top holds these points, as
      - 0.43% (3.0 mV)
      - 0.43% (3.0 mV)
      - 1.0%
-     - ``bank-release-1.0``
+     - ``bank-release-1.1``
    * - top, ideal supplies at the bump feed points
-     - 194.2 mW (39.0 mW in the top's own cells)
-     - 1.17% (8.2 mV)
-     - 1.11% (7.8 mV)
+     - 193.6 mW (38.4 mW in the top's own cells)
+     - 1.18% (8.2 mV)
+     - 1.13% (7.9 mV)
      - 2.0%
-     - ``top-release-1.0``
+     - ``top-release-1.1``
 
 In ``top-release-1.0`` the partitions' supply pins lie 3.8 to 4.3 mV down on
 VDD and 5.2 to 6.4 mV up on VSS. The worst points are clock buffers in the
@@ -760,11 +766,11 @@ layout. The figures that rest on it are estimates.
      - 2.0 mW a macro in the workload, the macro's gated Liberty power
        (1.292 mW on average in ``bank-release-1.0``) plus 0.707 mW added
        in the partition's sign-off configuration
-     - partition 19.4 mW (``bank-release-1.0``), top 194.2 mW
-       (``top-release-1.0``)
+     - partition 19.4 mW (``bank-release-1.1``), top 193.6 mW
+       (``top-release-1.1``)
    * - static drop
      - the powers above
-     - partition 0.43%, top 1.17% (VDD) and 1.11% (VSS)
+     - partition 0.43%, top 1.18% (VDD) and 1.13% (VSS)
    * - layout
      - an empty cell in both GDS files, which DRC and LVS see as its LEF
        pins
@@ -781,35 +787,23 @@ Open items
      - figure
      - cause
      - run
-   * - balance of the top's registers with the partitions'
-     - mean clock arrival in flat timing 538.3 ps at the top's registers and
-       569.9 ps at the partitions' at SS (307.8 and 313.6 ps at FF), 563.2 ps
-       (SS) and 312.4 ps (FF) over all registers
-     - the ECO balances the two groups on the layout session's figures, in
-       which the partitions' registers arrive at the pin plus the
-       partition's own insertion delay (221.8 ps at SS). Flat timing reads
-       that insertion 12.5 ps shorter in place, and the top's registers
-       23.7 ps earlier than the layout session does (562.0 ps) on the same
-       extraction, for a cause not yet found. A delay buffer is worth 32 to
-       43 ps, so the balance cannot land closer than half of that. Every port
-       and bank path meets in flat timing all the same
-     - ``top-flat-1.0``, ``top-release-1.0``
    * - hand-off views
-     - at func SS, -36.4 ps of setup on ``result_error`` through the top's
-       Liberty view with the delivered budgets, -17.0 ps in flat timing on
-       the delivered SPEF, +4.25 ps in flat timing on the open extractor's
-     - the views are not signed off themselves, and they and their SPEF come
-       from the layout tool's extraction, which reads this path 21 ps worse
-       than sign-off's. The view has no common clock path to credit at the
-       outputs (see `Timing through the views`_)
-     - ``top-views-1.0``
+     - through the top's Liberty view with the delivered budgets,
+       -15.1 ps of setup on the core outputs at func SS and -2.5 ps of hold on
+       ``lookup_ready`` at FF; flat timing of both levels on the delivered
+       SPEF reads +26.0 and +8.6 ps there
+     - the views are not signed off themselves. The view has no common
+       clock path to credit at the outputs, and the ECO pads the outputs'
+       hold with the credit of ``trunk_middle`` counted (see `Timing through
+       the views`_)
+     - ``top-views-1.1``
    * - what the top's Liberty cannot time
-     - the resets read 110 to 463 ps loose, and ``scan_in`` has no arc
+     - the resets read 110 to 479 ps loose, and ``scan_in`` has no arc
      - the writer turns the reset bounds into setup checks that count the
        clock latency, and the view is written from the ``func`` constraints
        alone, where paths from ``scan_in`` are false. The chip times these
        as `Timing through the views`_ says
-     - ``top-views-1.0``
+     - ``top-views-1.1``
    * - SRAM figures
      - see `Estimates on the SRAM model`_
      - typical-only abstract model
@@ -827,11 +821,11 @@ Open items
      - passed at both levels
      - LVS traced the GDS's metal and vias to the cells' pins, and no device
        was extracted
-     - ``bank-release-1.0``, ``top-release-1.0``
+     - ``bank-release-1.1``, ``top-release-1.1``
    * - equivalence with the RTL
      - partition proved; top compared, not proved
      - equivalence was compared with ``scan_en`` at 0 only. In the top, 20 of
        31,667 compare points (the hash outputs) rest on 20,000 random cycles,
        not a proof, and the partition's 12 ``scan_out`` bits were not
        compared
-     - ``bank-equiv-1.0``, ``top-release-1.0``
+     - ``bank-equiv-1.0``, ``bank-release-1.1``, ``top-release-1.1``

@@ -290,3 +290,177 @@ Open
 * The partition's Liberty was not timed in a wrapper of its own here. The
   run record Partition views against flat timing covers it.
 * Sign-off was not run on the views.
+
+Release 1.1
+-----------
+
+``make view-context`` ran again on the release 1.1 build, after its
+``make handoff`` (run ``top-views-1.1``, commit ``90b10c8``), with the same
+three sessions on 4 threads. Two things changed since release 1.0. The
+top's views and hand-off SPEF now come from the open extractor's SPEF with
+the kit's via resistance, as sign-off extracts, so the extraction cause
+above is gone. And the clock trunk balances the top's registers with the
+partitions', so the reference registers of the three sessions now lie close
+together:
+
+.. list-table:: Reference registers of the ``clk`` budgets, release 1.1 (arrivals in ps)
+   :header-rows: 1
+
+   * - corner
+     - netlist session, early and late
+     - flat session, early and late
+   * - SS
+     - 512.29, 592.55 (a top register)
+     - 512.55, 593.01 (a top register)
+   * - TT
+     - 368.64, 424.30
+     - 370.17, 425.91 (a top register)
+   * - FF
+     - 286.38, 328.94
+     - 288.16, 332.01 (a register in ``u_bank1``)
+
+The ``ring_clk`` references are the same register in every session, at
+190.22 and 221.58, 142.90 and 165.56, 114.38 and 132.13 ps (SS, TT and FF, early and late).
+
+Each cell gives the flat slack, then the Liberty session's slack less the
+flat one, then the netlist session's, as above.
+
+.. list-table:: Port groups in mode ``func``, release 1.1 (ps)
+   :header-rows: 1
+
+   * - group
+     - check
+     - SS
+     - TT
+     - FF
+   * - lookup inputs
+     - setup
+     - 8.0, -0.4, +0.1
+     - 96.7, +2.4, +2.0
+     - 138.8, +4.1, +3.5
+   * - lookup inputs
+     - hold
+     - 48.9, -2.8, -0.6
+     - 26.4, -2.7, -1.2
+     - 12.3, -3.1, -1.4
+   * - ``lookup_ready``, ``result_*``
+     - setup
+     - 26.0, -41.1, +13.5
+     - 110.7, -35.5, -14.4
+     - 154.1, -28.6, -11.8
+   * - ``lookup_ready``, ``result_*``
+     - hold
+     - 27.3, -27.9, +0.1
+     - 16.3, -17.1, +34.4
+     - 8.6, -11.1, +21.2
+   * - ``ring_in_*``
+     - setup
+     - 1506.7, -0.0, +0.0
+     - 1746.7, +0.1, +0.0
+     - 1884.0, +0.1, +0.0
+   * - ``ring_in_*``
+     - hold
+     - 137.1, +0.0, +0.0
+     - 98.7, +0.0, +0.0
+     - 75.8, -0.0, +0.0
+   * - ``ring_out_*``
+     - setup
+     - 1789.2, -23.3, +0.0
+     - 1943.5, -22.9, +0.0
+     - 2024.5, -13.2, +0.0
+   * - ``ring_out_*``
+     - hold
+     - 215.1, -22.5, +0.0
+     - 146.6, -17.4, +0.0
+     - 104.8, -12.7, +0.0
+   * - ``rst_n``
+     - setup
+     - 779.8, +478.9, +0.0
+     - 816.5, +346.6, +0.0
+     - 836.0, +270.3, +0.0
+   * - ``ring_rst_n``
+     - setup
+     - 3863.7, +182.1, +0.0
+     - 3899.6, +137.3, +0.0
+     - 3920.2, +110.4, +0.0
+
+.. list-table:: Scan ports in mode ``shift``, release 1.1 (ps)
+   :header-rows: 1
+
+   * - group
+     - check
+     - SS
+     - TT
+     - FF
+   * - ``scan_in[126:0]``
+     - setup
+     - 5208.2, absent, +0.1
+     - 5406.4, absent, +2.0
+     - 5527.5, absent, +3.5
+   * - ``scan_in[126:0]``
+     - hold
+     - 63.6, absent, -0.6
+     - 46.2, absent, -1.1
+     - 37.8, absent, -1.4
+   * - ``scan_out[126:0]``
+     - setup
+     - 5133.3, -41.9, +6.0
+     - 5405.7, -36.1, -14.7
+     - 5546.6, -28.8, -12.0
+   * - ``scan_out[126:0]``
+     - hold
+     - 130.7, -27.3, -0.1
+     - 87.5, -16.5, +8.9
+     - 62.9, -10.5, +8.3
+   * - ``scan_in[127]``
+     - setup
+     - 5711.5, absent, +0.0
+     - 5765.7, absent, +0.0
+     - 5795.6, absent, +0.0
+   * - ``scan_in[127]``
+     - hold
+     - 62.4, absent, +0.0
+     - 43.7, absent, +0.0
+     - 33.3, absent, +0.0
+   * - ``scan_out[127]``
+     - setup
+     - 5615.2, -31.9, +0.0
+     - 5697.3, -16.7, +0.0
+     - 5749.5, -13.1, +0.0
+   * - ``scan_out[127]``
+     - hold
+     - 234.5, -31.2, +0.0
+     - 153.7, -16.5, +0.0
+     - 112.0, -12.7, +0.0
+
+In ``shift`` the func groups show the same differences, and the same slack
+but for the setup slack of the lookup, result and ring ports, which grows
+with the period.
+
+Against release 1.0:
+
+* Inputs. The Liberty view gives the lookup inputs within 4.1 ps of flat
+  timing at every corner (release 1.0: 13.8 to 19.6 ps at SS), because the
+  reference registers now differ by at most 3.1 ps. The ring inputs are
+  within 0.1 ps as before.
+* Outputs. The Liberty view still has no clock path to share with the
+  reference, so it reads the core outputs 28.6 to 41.1 ps below flat timing in setup
+  and 11.1 to 27.9 ps below it in hold. With the delivered budgets it reads
+  -15.1 ps of setup at func SS (release 1.0: -36.4 ps on ``result_error``) and
+  -2.5 ps of hold at FF on ``lookup_ready`` (release 1.0: +12.0 ps). The ECO pads
+  the outputs' hold with the credit of ``trunk_middle`` counted (14.5 ps at
+  FF), which a session that sees the registers gives and the view does not.
+  Flat timing reads these outputs at +26.0 ps of setup at SS and
+  +8.6 ps of hold at FF.
+* Resets and scan inputs behave as in release 1.0: the view reads the
+  resets 110 to 479 ps looser than flat timing, and has no arc on any
+  ``scan_in`` pin.
+
+Open after release 1.1:
+
+* Through its Liberty view with the delivered budgets, the top misses setup
+  on the core outputs at SS and hold on ``lookup_ready`` at FF, as above.
+  A chip that times the top as its Liberty cell must either allow for the
+  missing credit in its own budgets or time the top's netlist with its
+  SPEF, which meets.
+* Sign-off was not run on the views.
