@@ -17,7 +17,8 @@ The routed top level of release 1.1: the north row holds table A (banks 0 to
 3, R0), the south row table B (banks 4 to 7, MX), and the band between them
 the lookup port and hashes at the west end, the ring station in the middle
 and the return chains, merge and engine at the east end. The full picture is
-`runs/himachal_fc_routed.png` (`make picture-top`).
+`runs/himachal_fc_routed.png` (`make picture-top` on the release build of
+`90b10c8`).
 
 ## Releases
 
