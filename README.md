@@ -28,7 +28,11 @@ and the return chains, merge and engine at the east end. The full picture is
 | 1.1 | `90b10c8` | Release 1.1 | one clock trunk for both levels: the top's register trees hang from the trunk's column taps through trim buffers, balanced with the partitions' registers at SS and FF; the ECO and flat timing extract as sign-off does, with the kit's via resistance, and the ECO centres each lookup input between its setup and hold; the top's hand-off views take those parasitics |
 
 A release is named by its commit. Each was built by one `make signoff` and
-one `make handoff` from a clean checkout of that commit.
+one `make handoff` from a clean checkout of that commit. The commits after
+`90b10c8` bring the records, this README and the integration notes to its
+run, redraw the routed picture, and change the wording of the hand-off
+manifest's SPEF lines; none changes the RTL, the constraints or a layout
+script.
 
 ## Status
 
