@@ -4,8 +4,8 @@ Release 1.1
 Release 1.1 is commit ``90b10c8``. It was built by one ``make -j2 signoff``,
 then one ``make handoff`` and one ``make view-context``, in a fresh clone of
 that commit with an empty build folder and the locked limits beside it
-(01:05 to 04:01 UTC for ``make signoff``), on 8 threads a layout step
-and sign-off. The partition's run is ``bank-release-1.1``, the top's
+(01:05 to 04:01 UTC for ``make signoff``), with 8 threads for each
+layout step and sign-off run. The partition's run is ``bank-release-1.1``, the top's
 ``top-release-1.1``, flat timing of both levels ``top-flat-1.1``, and the
 views' timing ``top-views-1.1``.
 
