@@ -111,7 +111,7 @@ The figures below come from the release run unless a row names another run.
 | top port registers from their mean | within 30 ps (plan); sign-off's port skew within 44.4 ps | 8.0, 3.6 and 3.6 ps at SS, TT and FF; sign-off 4.8 ps | `check-top-clock`, `top-release-1.1` | 90b10c8 |
 | top skew and insertion | | 20.3 ps and 552.2 ps at SS, 12.6 ps and 303.9 ps at FF (release 1.0: 59.6 and 562.0, 47.4 and 327.5) | `check-top-clock` | 90b10c8 |
 | top balance with the partitions' registers | within 10 ps at SS and FF (plan) | +0.6 ps at SS, -3.0 ps at FF in flat timing (release 1.0: -31.6 and -5.8) | `make flat-clock` in `top-flat-1.1` | 90b10c8 |
-| top clock network power, TT | | 6.42 mW for the top's 427 clock cells and their nets, 29.0 mW for both levels' clock group (release 1.0: 6.11 mW, 408 cells, 28.7 mW); the sign-off's power check reads 6.42 mW for the top's clock network in `top-release-1.1` | `scripts/clock_power.tcl` on `top-flat-1.1b` | 536ab70 |
+| top clock network power, TT | | 6.42 mW for the top's clock buffers and their nets in the sign-off's power check; 6.42 mW for 427 clock cells and 29.0 mW for both levels' clock group by `scripts/clock_power.tcl` on the trunk layout (release 1.0: 6.11 mW, 408 cells, 28.7 mW) | `top-release-1.1`; run record Clock trunk, Clock power | 90b10c8 |
 | channels between partitions | at most 12 um | 8.64 um | `top-place-5` | a64a4b2 |
 | die | 1.5 wide to 1 high, 198,741 um2 | 546.05 x 363.96 um (198,740 um2), fixed | `top-release-1.1` | 90b10c8 |
 | scan chain length | at most 400 flops | 371 | `sim-bank-scan`, `check-chains` | 90b10c8 |
