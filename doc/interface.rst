@@ -190,12 +190,49 @@ Result encoding
 ``result_error`` is 1 when any valid slot of either bucket read for the lookup
 has even parity broken. A slot with broken parity never matches.
 
+While the lookup bypass is set (``CONTROL`` bit 2), every result is encoded as
+the first miss row of the table above, whatever the tables hold (see `Lookup
+bypass`_).
+
 ``result_learn`` = 1 means that the flow will be inserted with the default
 action of the lookup that first queued it, unless the key is found present,
 the tables have no room for it within two levels of kicks, its reads are
 refused too often, or a ring delete of the key cancels it (see `Engine
 outcomes`_). Learned misses of a key already waiting in the learn queue or in
 an operation are not queued again.
+
+Lookup bypass
+~~~~~~~~~~~~~
+
+``CONTROL`` bit 2 (``bypass``) takes the cache out of the lookup path while
+lookups go on. Release 1.2 adds it. Release 1.1 reads the bit as 0 and
+ignores writes to it. While the bit is set, every lookup taken still has its
+result 11 cycles later, in order, with ``result_hit`` 0, ``result_action``
+equal to its own ``lookup_action`` and ``result_learn`` 0, and no learned
+miss is offered to the engine, whatever ``lookup_learn`` and ``CONTROL`` bit 0
+say. Everything else goes on as with the bit clear. The banks still read and
+check every slot, so ``result_error``, ``PARITY_ERRORS`` and the hit bits of
+matching slots are set as before, and installs, deletes, bitmap reads, kicks
+and learned misses already queued complete normally. The bit serves debug
+and the rewriting of entries by ring commands, while the pipe forwards on
+the default actions.
+
+A lookup taken at edge *n* reads the bit once, as it stands after edge
+*n* + 8, and that one value decides both its result and its learn offer. A
+result is therefore always either a normal result or a bypassed one, never a
+mixture, and a learn is never offered for a lookup whose result is bypassed.
+A ``CONTROL`` write changes the bit at one edge *w* of ``clk``, so lookups
+taken before edge *w* - 8 see the old value and those taken at or after it
+the new value.
+Seen from the ring, every lookup taken before the write's header is sampled
+on ``ring_in`` sees the old value, and every lookup taken after the write's
+DONE response header appears on ``ring_out`` sees the new value. Lookups in
+between may show either value, and their results switch once, in order.
+
+The core reset clears the bit, and a ring reset leaves it as it was. A seed
+write clears the tables with ``lookup_ready`` low for the walk whether or not
+the bit is set, and leaves ``CONTROL`` as it was, so lookups taken after the
+clear are still bypassed if the bit was set.
 
 Entry format
 ------------
@@ -575,7 +612,8 @@ unused addresses return zero. Counters wrap.
      - ``CONTROL``
      - RW
      - 0x0001
-     - bit 0 learning enabled, bit 1 write inverted parity (error injection)
+     - bit 0 learning enabled, bit 1 write inverted parity (error injection),
+       bit 2 lookup bypass (see `Lookup bypass`_)
    * - 0x02
      - ``STATUS``
      - RO
