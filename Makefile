@@ -39,6 +39,7 @@ include tools/tools.mk
 -include flow/himachal_fc/backend.mk
 -include flow/himachal_fc/checks.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # environment of the layout scripts
 LAYOUT_ENV = PLATFORM_DIR='$(PLATFORM_DIR)' TECH_LEF='$(TECH_LEF)' SC_LEF='$(SC_LEF)'
