@@ -1,0 +1,239 @@
+include = "signoff/himachal_fc_eco1.limits.toml"
+design = "designs/himachal_fc_eco1.json"
+
+# the equivalence of the resynthesized RTL with the frozen layout decides two
+# hash bits, whose XOR trees synthesis grouped anew, only past 50,000
+# conflicts
+patience = 8
+
+[vars]
+bank_views = "build/hfc_bank/final"
+
+# the patched RTL resynthesized, and the edited layout of release 1.1
+[files]
+synth = "build/himachal_fc_eco1/synth.v"
+def = "build/himachal_fc_eco1/final.def"
+gds = "build/himachal_fc_eco1/final/himachal_fc.gds"
+
+# the routed, filled top of release 1.1. Every class is kept but the base
+# layers, since the change places six cells in the fill.
+[frozen]
+start = "build/himachal_fc/final.def"
+keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+except = []
+reason = "the planned change"
+
+
+[[mode]]
+name = "func"
+sdc = ["constraints/himachal_fc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/himachal_fc_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+# the placed partition's abstract view
+[[macro]]
+name = "hfc_bank"
+lef = "$bank_views/hfc_bank.lef"
+gds = "$bank_views/hfc_bank.gds"
+lib = { slow = "$bank_views/hfc_bank_SS.lib", typical = "$bank_views/hfc_bank_TT.lib", fast = "$bank_views/hfc_bank_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets from outside, asserted at once and released by the reset synchronizer of their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "the resets stay inactive while the chains shift, and the tester releases them only between patterns"
+
+# the mutant model loses the asynchronous assertion of a flop whose reset
+# passes through its mutant select, so the second stage fell a cycle late
+# and the core-reset runs failed with no mutant on
+[[mutants.keep]]
+module = "hfc_reset_sync"
+reason = "its asynchronous assertion is its function, which the mutant model does not simulate"
+
+# each rail's bumps on a 100 um grid centred on the die, VSS offset by half a
+# pitch in y, each bump's 16 um pad fed at points along the M9 straps of its
+# rail that it covers (plan, Power grid)
+[power]
+# written by scripts/bump_sources.py
+sources.VDD = [
+  ["M9", 19.9, 25.58], ["M9", 19.9, 28.78], ["M9", 19.9, 31.98], ["M9", 19.9, 35.18],
+  ["M9", 19.9, 38.38], ["M9", 25.3, 25.58], ["M9", 25.3, 28.78], ["M9", 25.3, 31.98],
+  ["M9", 25.3, 35.18], ["M9", 25.3, 38.38], ["M9", 19.9, 125.58], ["M9", 19.9, 128.78],
+  ["M9", 19.9, 131.98], ["M9", 19.9, 135.18], ["M9", 19.9, 138.38], ["M9", 25.3, 125.58],
+  ["M9", 25.3, 128.78], ["M9", 25.3, 131.98], ["M9", 25.3, 135.18], ["M9", 25.3, 138.38],
+  ["M9", 19.9, 225.58], ["M9", 19.9, 228.78], ["M9", 19.9, 231.98], ["M9", 19.9, 235.18],
+  ["M9", 19.9, 238.38], ["M9", 25.3, 225.58], ["M9", 25.3, 228.78], ["M9", 25.3, 231.98],
+  ["M9", 25.3, 235.18], ["M9", 25.3, 238.38], ["M9", 19.9, 325.58], ["M9", 19.9, 328.78],
+  ["M9", 19.9, 331.98], ["M9", 19.9, 335.18], ["M9", 19.9, 338.38], ["M9", 25.3, 325.58],
+  ["M9", 25.3, 328.78], ["M9", 25.3, 331.98], ["M9", 25.3, 335.18], ["M9", 25.3, 338.38],
+  ["M9", 117.1, 25.58], ["M9", 117.1, 28.78], ["M9", 117.1, 31.98], ["M9", 117.1, 35.18],
+  ["M9", 117.1, 38.38], ["M9", 122.5, 25.58], ["M9", 122.5, 28.78], ["M9", 122.5, 31.98],
+  ["M9", 122.5, 35.18], ["M9", 122.5, 38.38], ["M9", 127.9, 25.58], ["M9", 127.9, 28.78],
+  ["M9", 127.9, 31.98], ["M9", 127.9, 35.18], ["M9", 127.9, 38.38], ["M9", 117.1, 125.58],
+  ["M9", 117.1, 128.78], ["M9", 117.1, 131.98], ["M9", 117.1, 135.18], ["M9", 117.1, 138.38],
+  ["M9", 122.5, 125.58], ["M9", 122.5, 128.78], ["M9", 122.5, 131.98], ["M9", 122.5, 135.18],
+  ["M9", 122.5, 138.38], ["M9", 127.9, 125.58], ["M9", 127.9, 128.78], ["M9", 127.9, 131.98],
+  ["M9", 127.9, 135.18], ["M9", 127.9, 138.38], ["M9", 117.1, 225.58], ["M9", 117.1, 228.78],
+  ["M9", 117.1, 231.98], ["M9", 117.1, 235.18], ["M9", 117.1, 238.38], ["M9", 122.5, 225.58],
+  ["M9", 122.5, 228.78], ["M9", 122.5, 231.98], ["M9", 122.5, 235.18], ["M9", 122.5, 238.38],
+  ["M9", 127.9, 225.58], ["M9", 127.9, 228.78], ["M9", 127.9, 231.98], ["M9", 127.9, 235.18],
+  ["M9", 127.9, 238.38], ["M9", 117.1, 325.58], ["M9", 117.1, 328.78], ["M9", 117.1, 331.98],
+  ["M9", 117.1, 335.18], ["M9", 117.1, 338.38], ["M9", 122.5, 325.58], ["M9", 122.5, 328.78],
+  ["M9", 122.5, 331.98], ["M9", 122.5, 335.18], ["M9", 122.5, 338.38], ["M9", 127.9, 325.58],
+  ["M9", 127.9, 328.78], ["M9", 127.9, 331.98], ["M9", 127.9, 335.18], ["M9", 127.9, 338.38],
+  ["M9", 219.7, 25.58], ["M9", 219.7, 28.78], ["M9", 219.7, 31.98], ["M9", 219.7, 35.18],
+  ["M9", 219.7, 38.38], ["M9", 225.1, 25.58], ["M9", 225.1, 28.78], ["M9", 225.1, 31.98],
+  ["M9", 225.1, 35.18], ["M9", 225.1, 38.38], ["M9", 219.7, 125.58], ["M9", 219.7, 128.78],
+  ["M9", 219.7, 131.98], ["M9", 219.7, 135.18], ["M9", 219.7, 138.38], ["M9", 225.1, 125.58],
+  ["M9", 225.1, 128.78], ["M9", 225.1, 131.98], ["M9", 225.1, 135.18], ["M9", 225.1, 138.38],
+  ["M9", 219.7, 225.58], ["M9", 219.7, 228.78], ["M9", 219.7, 231.98], ["M9", 219.7, 235.18],
+  ["M9", 219.7, 238.38], ["M9", 225.1, 225.58], ["M9", 225.1, 228.78], ["M9", 225.1, 231.98],
+  ["M9", 225.1, 235.18], ["M9", 225.1, 238.38], ["M9", 219.7, 325.58], ["M9", 219.7, 328.78],
+  ["M9", 219.7, 331.98], ["M9", 219.7, 335.18], ["M9", 219.7, 338.38], ["M9", 225.1, 325.58],
+  ["M9", 225.1, 328.78], ["M9", 225.1, 331.98], ["M9", 225.1, 335.18], ["M9", 225.1, 338.38],
+  ["M9", 316.9, 25.58], ["M9", 316.9, 28.78], ["M9", 316.9, 31.98], ["M9", 316.9, 35.18],
+  ["M9", 316.9, 38.38], ["M9", 322.3, 25.58], ["M9", 322.3, 28.78], ["M9", 322.3, 31.98],
+  ["M9", 322.3, 35.18], ["M9", 322.3, 38.38], ["M9", 327.7, 25.58], ["M9", 327.7, 28.78],
+  ["M9", 327.7, 31.98], ["M9", 327.7, 35.18], ["M9", 327.7, 38.38], ["M9", 316.9, 125.58],
+  ["M9", 316.9, 128.78], ["M9", 316.9, 131.98], ["M9", 316.9, 135.18], ["M9", 316.9, 138.38],
+  ["M9", 322.3, 125.58], ["M9", 322.3, 128.78], ["M9", 322.3, 131.98], ["M9", 322.3, 135.18],
+  ["M9", 322.3, 138.38], ["M9", 327.7, 125.58], ["M9", 327.7, 128.78], ["M9", 327.7, 131.98],
+  ["M9", 327.7, 135.18], ["M9", 327.7, 138.38], ["M9", 316.9, 225.58], ["M9", 316.9, 228.78],
+  ["M9", 316.9, 231.98], ["M9", 316.9, 235.18], ["M9", 316.9, 238.38], ["M9", 322.3, 225.58],
+  ["M9", 322.3, 228.78], ["M9", 322.3, 231.98], ["M9", 322.3, 235.18], ["M9", 322.3, 238.38],
+  ["M9", 327.7, 225.58], ["M9", 327.7, 228.78], ["M9", 327.7, 231.98], ["M9", 327.7, 235.18],
+  ["M9", 327.7, 238.38], ["M9", 316.9, 325.58], ["M9", 316.9, 328.78], ["M9", 316.9, 331.98],
+  ["M9", 316.9, 335.18], ["M9", 316.9, 338.38], ["M9", 322.3, 325.58], ["M9", 322.3, 328.78],
+  ["M9", 322.3, 331.98], ["M9", 322.3, 335.18], ["M9", 322.3, 338.38], ["M9", 327.7, 325.58],
+  ["M9", 327.7, 328.78], ["M9", 327.7, 331.98], ["M9", 327.7, 335.18], ["M9", 327.7, 338.38],
+  ["M9", 419.5, 25.58], ["M9", 419.5, 28.78], ["M9", 419.5, 31.98], ["M9", 419.5, 35.18],
+  ["M9", 419.5, 38.38], ["M9", 424.9, 25.58], ["M9", 424.9, 28.78], ["M9", 424.9, 31.98],
+  ["M9", 424.9, 35.18], ["M9", 424.9, 38.38], ["M9", 419.5, 125.58], ["M9", 419.5, 128.78],
+  ["M9", 419.5, 131.98], ["M9", 419.5, 135.18], ["M9", 419.5, 138.38], ["M9", 424.9, 125.58],
+  ["M9", 424.9, 128.78], ["M9", 424.9, 131.98], ["M9", 424.9, 135.18], ["M9", 424.9, 138.38],
+  ["M9", 419.5, 225.58], ["M9", 419.5, 228.78], ["M9", 419.5, 231.98], ["M9", 419.5, 235.18],
+  ["M9", 419.5, 238.38], ["M9", 424.9, 225.58], ["M9", 424.9, 228.78], ["M9", 424.9, 231.98],
+  ["M9", 424.9, 235.18], ["M9", 424.9, 238.38], ["M9", 419.5, 325.58], ["M9", 419.5, 328.78],
+  ["M9", 419.5, 331.98], ["M9", 419.5, 335.18], ["M9", 419.5, 338.38], ["M9", 424.9, 325.58],
+  ["M9", 424.9, 328.78], ["M9", 424.9, 331.98], ["M9", 424.9, 335.18], ["M9", 424.9, 338.38],
+  ["M9", 516.7, 25.58], ["M9", 516.7, 28.78], ["M9", 516.7, 31.98], ["M9", 516.7, 35.18],
+  ["M9", 516.7, 38.38], ["M9", 522.1, 25.58], ["M9", 522.1, 28.78], ["M9", 522.1, 31.98],
+  ["M9", 522.1, 35.18], ["M9", 522.1, 38.38], ["M9", 527.5, 25.58], ["M9", 527.5, 28.78],
+  ["M9", 527.5, 31.98], ["M9", 527.5, 35.18], ["M9", 527.5, 38.38], ["M9", 516.7, 125.58],
+  ["M9", 516.7, 128.78], ["M9", 516.7, 131.98], ["M9", 516.7, 135.18], ["M9", 516.7, 138.38],
+  ["M9", 522.1, 125.58], ["M9", 522.1, 128.78], ["M9", 522.1, 131.98], ["M9", 522.1, 135.18],
+  ["M9", 522.1, 138.38], ["M9", 527.5, 125.58], ["M9", 527.5, 128.78], ["M9", 527.5, 131.98],
+  ["M9", 527.5, 135.18], ["M9", 527.5, 138.38], ["M9", 516.7, 225.58], ["M9", 516.7, 228.78],
+  ["M9", 516.7, 231.98], ["M9", 516.7, 235.18], ["M9", 516.7, 238.38], ["M9", 522.1, 225.58],
+  ["M9", 522.1, 228.78], ["M9", 522.1, 231.98], ["M9", 522.1, 235.18], ["M9", 522.1, 238.38],
+  ["M9", 527.5, 225.58], ["M9", 527.5, 228.78], ["M9", 527.5, 231.98], ["M9", 527.5, 235.18],
+  ["M9", 527.5, 238.38], ["M9", 516.7, 325.58], ["M9", 516.7, 328.78], ["M9", 516.7, 331.98],
+  ["M9", 516.7, 335.18], ["M9", 516.7, 338.38], ["M9", 522.1, 325.58], ["M9", 522.1, 328.78],
+  ["M9", 522.1, 331.98], ["M9", 522.1, 335.18], ["M9", 522.1, 338.38], ["M9", 527.5, 325.58],
+  ["M9", 527.5, 328.78], ["M9", 527.5, 331.98], ["M9", 527.5, 335.18], ["M9", 527.5, 338.38],
+]
+sources.VSS = [
+  ["M9", 17.2, 75.58], ["M9", 17.2, 78.78], ["M9", 17.2, 81.98], ["M9", 17.2, 85.18],
+  ["M9", 17.2, 88.38], ["M9", 22.6, 75.58], ["M9", 22.6, 78.78], ["M9", 22.6, 81.98],
+  ["M9", 22.6, 85.18], ["M9", 22.6, 88.38], ["M9", 28.0, 75.58], ["M9", 28.0, 78.78],
+  ["M9", 28.0, 81.98], ["M9", 28.0, 85.18], ["M9", 28.0, 88.38], ["M9", 17.2, 175.58],
+  ["M9", 17.2, 178.78], ["M9", 17.2, 181.98], ["M9", 17.2, 185.18], ["M9", 17.2, 188.38],
+  ["M9", 22.6, 175.58], ["M9", 22.6, 178.78], ["M9", 22.6, 181.98], ["M9", 22.6, 185.18],
+  ["M9", 22.6, 188.38], ["M9", 28.0, 175.58], ["M9", 28.0, 178.78], ["M9", 28.0, 181.98],
+  ["M9", 28.0, 185.18], ["M9", 28.0, 188.38], ["M9", 17.2, 275.58], ["M9", 17.2, 278.78],
+  ["M9", 17.2, 281.98], ["M9", 17.2, 285.18], ["M9", 17.2, 288.38], ["M9", 22.6, 275.58],
+  ["M9", 22.6, 278.78], ["M9", 22.6, 281.98], ["M9", 22.6, 285.18], ["M9", 22.6, 288.38],
+  ["M9", 28.0, 275.58], ["M9", 28.0, 278.78], ["M9", 28.0, 281.98], ["M9", 28.0, 285.18],
+  ["M9", 28.0, 288.38], ["M9", 119.8, 75.58], ["M9", 119.8, 78.78], ["M9", 119.8, 81.98],
+  ["M9", 119.8, 85.18], ["M9", 119.8, 88.38], ["M9", 125.2, 75.58], ["M9", 125.2, 78.78],
+  ["M9", 125.2, 81.98], ["M9", 125.2, 85.18], ["M9", 125.2, 88.38], ["M9", 119.8, 175.58],
+  ["M9", 119.8, 178.78], ["M9", 119.8, 181.98], ["M9", 119.8, 185.18], ["M9", 119.8, 188.38],
+  ["M9", 125.2, 175.58], ["M9", 125.2, 178.78], ["M9", 125.2, 181.98], ["M9", 125.2, 185.18],
+  ["M9", 125.2, 188.38], ["M9", 119.8, 275.58], ["M9", 119.8, 278.78], ["M9", 119.8, 281.98],
+  ["M9", 119.8, 285.18], ["M9", 119.8, 288.38], ["M9", 125.2, 275.58], ["M9", 125.2, 278.78],
+  ["M9", 125.2, 281.98], ["M9", 125.2, 285.18], ["M9", 125.2, 288.38], ["M9", 217.0, 75.58],
+  ["M9", 217.0, 78.78], ["M9", 217.0, 81.98], ["M9", 217.0, 85.18], ["M9", 217.0, 88.38],
+  ["M9", 222.4, 75.58], ["M9", 222.4, 78.78], ["M9", 222.4, 81.98], ["M9", 222.4, 85.18],
+  ["M9", 222.4, 88.38], ["M9", 227.8, 75.58], ["M9", 227.8, 78.78], ["M9", 227.8, 81.98],
+  ["M9", 227.8, 85.18], ["M9", 227.8, 88.38], ["M9", 217.0, 175.58], ["M9", 217.0, 178.78],
+  ["M9", 217.0, 181.98], ["M9", 217.0, 185.18], ["M9", 217.0, 188.38], ["M9", 222.4, 175.58],
+  ["M9", 222.4, 178.78], ["M9", 222.4, 181.98], ["M9", 222.4, 185.18], ["M9", 222.4, 188.38],
+  ["M9", 227.8, 175.58], ["M9", 227.8, 178.78], ["M9", 227.8, 181.98], ["M9", 227.8, 185.18],
+  ["M9", 227.8, 188.38], ["M9", 217.0, 275.58], ["M9", 217.0, 278.78], ["M9", 217.0, 281.98],
+  ["M9", 217.0, 285.18], ["M9", 217.0, 288.38], ["M9", 222.4, 275.58], ["M9", 222.4, 278.78],
+  ["M9", 222.4, 281.98], ["M9", 222.4, 285.18], ["M9", 222.4, 288.38], ["M9", 227.8, 275.58],
+  ["M9", 227.8, 278.78], ["M9", 227.8, 281.98], ["M9", 227.8, 285.18], ["M9", 227.8, 288.38],
+  ["M9", 319.6, 75.58], ["M9", 319.6, 78.78], ["M9", 319.6, 81.98], ["M9", 319.6, 85.18],
+  ["M9", 319.6, 88.38], ["M9", 325.0, 75.58], ["M9", 325.0, 78.78], ["M9", 325.0, 81.98],
+  ["M9", 325.0, 85.18], ["M9", 325.0, 88.38], ["M9", 319.6, 175.58], ["M9", 319.6, 178.78],
+  ["M9", 319.6, 181.98], ["M9", 319.6, 185.18], ["M9", 319.6, 188.38], ["M9", 325.0, 175.58],
+  ["M9", 325.0, 178.78], ["M9", 325.0, 181.98], ["M9", 325.0, 185.18], ["M9", 325.0, 188.38],
+  ["M9", 319.6, 275.58], ["M9", 319.6, 278.78], ["M9", 319.6, 281.98], ["M9", 319.6, 285.18],
+  ["M9", 319.6, 288.38], ["M9", 325.0, 275.58], ["M9", 325.0, 278.78], ["M9", 325.0, 281.98],
+  ["M9", 325.0, 285.18], ["M9", 325.0, 288.38], ["M9", 416.8, 75.58], ["M9", 416.8, 78.78],
+  ["M9", 416.8, 81.98], ["M9", 416.8, 85.18], ["M9", 416.8, 88.38], ["M9", 422.2, 75.58],
+  ["M9", 422.2, 78.78], ["M9", 422.2, 81.98], ["M9", 422.2, 85.18], ["M9", 422.2, 88.38],
+  ["M9", 427.6, 75.58], ["M9", 427.6, 78.78], ["M9", 427.6, 81.98], ["M9", 427.6, 85.18],
+  ["M9", 427.6, 88.38], ["M9", 416.8, 175.58], ["M9", 416.8, 178.78], ["M9", 416.8, 181.98],
+  ["M9", 416.8, 185.18], ["M9", 416.8, 188.38], ["M9", 422.2, 175.58], ["M9", 422.2, 178.78],
+  ["M9", 422.2, 181.98], ["M9", 422.2, 185.18], ["M9", 422.2, 188.38], ["M9", 427.6, 175.58],
+  ["M9", 427.6, 178.78], ["M9", 427.6, 181.98], ["M9", 427.6, 185.18], ["M9", 427.6, 188.38],
+  ["M9", 416.8, 275.58], ["M9", 416.8, 278.78], ["M9", 416.8, 281.98], ["M9", 416.8, 285.18],
+  ["M9", 416.8, 288.38], ["M9", 422.2, 275.58], ["M9", 422.2, 278.78], ["M9", 422.2, 281.98],
+  ["M9", 422.2, 285.18], ["M9", 422.2, 288.38], ["M9", 427.6, 275.58], ["M9", 427.6, 278.78],
+  ["M9", 427.6, 281.98], ["M9", 427.6, 285.18], ["M9", 427.6, 288.38], ["M9", 519.4, 75.58],
+  ["M9", 519.4, 78.78], ["M9", 519.4, 81.98], ["M9", 519.4, 85.18], ["M9", 519.4, 88.38],
+  ["M9", 524.8, 75.58], ["M9", 524.8, 78.78], ["M9", 524.8, 81.98], ["M9", 524.8, 85.18],
+  ["M9", 524.8, 88.38], ["M9", 530.2, 75.58], ["M9", 530.2, 78.78], ["M9", 530.2, 81.98],
+  ["M9", 530.2, 85.18], ["M9", 530.2, 88.38], ["M9", 519.4, 175.58], ["M9", 519.4, 178.78],
+  ["M9", 519.4, 181.98], ["M9", 519.4, 185.18], ["M9", 519.4, 188.38], ["M9", 524.8, 175.58],
+  ["M9", 524.8, 178.78], ["M9", 524.8, 181.98], ["M9", 524.8, 185.18], ["M9", 524.8, 188.38],
+  ["M9", 530.2, 175.58], ["M9", 530.2, 178.78], ["M9", 530.2, 181.98], ["M9", 530.2, 185.18],
+  ["M9", 530.2, 188.38], ["M9", 519.4, 275.58], ["M9", 519.4, 278.78], ["M9", 519.4, 281.98],
+  ["M9", 519.4, 285.18], ["M9", 519.4, 288.38], ["M9", 524.8, 275.58], ["M9", 524.8, 278.78],
+  ["M9", 524.8, 281.98], ["M9", 524.8, 285.18], ["M9", 524.8, 288.38], ["M9", 530.2, 275.58],
+  ["M9", 530.2, 278.78], ["M9", 530.2, 281.98], ["M9", 530.2, 285.18], ["M9", 530.2, 288.38],
+]
+
+# bridge between the ring and core domains
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_core.bridge_acknowledge", "u_bridge_ring.bridge_request", "u_ready_control.core_ready"]
+reason = "the handshake's request and acknowledge and the core-ready level, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_core.bridge_response"]
+to = ["u_bridge_ring.reply_data"]
+reason = "the response is held from before the acknowledge rises until the request falls, and is loaded when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.command_opcode", "u_ring_station.command_key", "u_ring_station.command_argument", "u_ring_station.command_action"]
+to = ["u_bridge_core.opcode", "u_bridge_core.key", "u_bridge_core.argument", "u_bridge_core.action"]
+reason = "the command is held from before the request rises until the acknowledge is seen, and is captured when the synchronized request rises"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in functional mode, so no flop takes its scan input"
