@@ -175,11 +175,18 @@ early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/pdn.odb
 	  --out $(BUILD)/signoff/himachal_fc.early
 
 # every level from a clean checkout to GDS, with its whole sign-off run and
-# the own checks: the partition first, since the top reads its views. The own
-# checks run whatever the sign-off's verdict, and the target ends with it.
+# the own checks: the partition first, since the top reads its views, then
+# release 1.1's top, then engineering change 1 on that top's database. The
+# own checks run whatever the sign-off's verdicts, and the target fails if
+# any sign-off or own check fails.
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-top; status=$$?; $(MAKE) -k flat-timing flat-clock top-checks check-top-clock && exit $$status
+	$(MAKE) signoff-top; top=$$?; \
+	$(MAKE) -k flat-timing flat-clock top-checks check-top-clock; own=$$?; \
+	$(MAKE) signoff-eco1; eco=$$?; \
+	$(MAKE) -k eco1-checks flat-timing-eco1 flat-clock-eco1; eco_own=$$?; \
+	echo "signoff: release 1.1 top $$top, its own checks $$own, change 1 $$eco, its own checks $$eco_own"; \
+	test $$top -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0
 
 # pictures of the placed levels, drawn by the open tools
 pictures: $(BANK)/place.odb $(TOP)/place.odb

@@ -5,6 +5,7 @@ read_sdc constraints/himachal_fc_func.sdc
 source flow/common/parasitics.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
+source flow/common/eco.tcl
 
 set block [ord::get_db_block]
 set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -302,29 +303,16 @@ proc connect {inst pin net} {
   [$inst findITerm $pin] connect $net
 }
 
+set rewired {}
 proc move_loads {loads net} {
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $net
+    lappend ::rewired [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName]]
   }
 }
 
 set db [ord::get_db]
-
-# each net's wire before the edit, to find every net that the router changes
-proc wire_signature {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return none
-  }
-  return "[$wire getLength] [$wire length]"
-}
-set wires_before [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK}} {
-    dict set wires_before [$net getName] [wire_signature $net]
-  }
-}
 
 global_route -start_incremental
 
@@ -348,8 +336,7 @@ connect $register SE [pin_net $learn_register SE]
 connect $register SI $learn_net
 connect $register D $bypass_next
 connect $register QN $bypass_n
-$learn_next disconnect
-$learn_next connect $bypass_n
+move_loads [list $learn_next] $bypass_n
 
 # bypass <= reset & ((~enable & bypass) | (enable & data))
 set inverter [new_cell INVx2_ASAP7_75t_R bypass_inverter]
@@ -419,36 +406,9 @@ set touched [list $hit_net $learn_net $reset_net $hold_enable $write_enable $wri
   $gated_hit_n $gated_learn_n $read_data_n]
 global_route -end_incremental
 
-# routed as the top's ECO routes, with the names of the nets that the later
-# calls strip kept for the record
-set ripped_nets {}
-set report $::env(RESULTS_DIR)/eco_drc.rpt
-for {set call 0} {$call < 4} {incr call} {
-  if {$call > 0} {
-    set handle [open $report]
-    set names [lsort -unique [regexp -all -inline {net:[^ \t\n]+} [read $handle]]]
-    close $handle
-    foreach name $names {
-      set net [$block findNet [string range $name 4 end]]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        lappend ripped_nets [$net getName]
-      }
-    }
-  }
-  file delete -force $report
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $report -verbose 1
-  set handle [open $report]
-  set count [regexp -all {violation type} [read $handle]]
-  close $handle
-  puts "eco route call $call: $count violations"
-  if {$count == 0} {
-    break
-  }
-}
-if {$count} {
-  error "eco route: $count violations left"
-}
+# the touched nets are routed by the top's ECO route; every net whose wires
+# the router changes is found afterwards from the DEF
+route
 
 # the record of the edit, which the frozen check's exceptions follow
 set record [open $::env(RESULTS_DIR)/eco_changes.tsv w]
@@ -459,28 +419,13 @@ foreach cell [list $register $inverter $loader $hit_gate $learn_gate $read_gate]
 foreach name $removed {
   puts $record "filler_removed\t$name\t"
 }
+foreach entry $rewired {
+  lassign $entry name pin net
+  puts $record "cell_rewired\t$name\t$pin to $net"
+}
 foreach net $touched {
   puts $record "net_routed\t[$net getName]\t[llength [$net getITerms]] pins"
 }
-set touched_names {}
-foreach net $touched {
-  lappend touched_names [$net getName]
-}
-set rerouted 0
-dict for {name signature} $wires_before {
-  if {$name in $touched_names} {
-    continue
-  }
-  if {[wire_signature [$block findNet $name]] ne $signature} {
-    set reason "rerouted by the router's repair next to the new wires"
-    if {$name in $ripped_nets} {
-      set reason "named in a routing violation and stripped"
-    }
-    puts $record "net_rerouted\t$name\t$reason"
-    incr rerouted
-  }
-}
-puts "eco: [llength $touched] nets of the edit routed, $rerouted other nets rerouted by the router"
 close $record
 check_placement -verbose
 

@@ -2,6 +2,8 @@
 # the patched copy of the RTL and testbench, its synthesis for equivalence,
 # and the edit of the routed database
 
+include tools/eco.mk
+
 ECO1 := $(BUILD)/himachal_fc_eco1
 ECO1_SRC := $(ECO1)/src
 ECO1_PATCHES := eco/bypass_rtl.patch $(wildcard eco/bypass_tb.patch)
@@ -40,7 +42,7 @@ ECO1_TOOLS := $(FLOW_TOOLS) flow/common/corners.tcl flow/common/parasitics.tcl c
 .PHONY: eco1 final-eco1 gds-eco1 views-eco1
 
 $(ECO1)/eco.sig: $(TOP)/final.odb FORCE
-	$(call stamp,$< eco/bypass.tcl $(ECO1_TOOLS))
+	$(call stamp,$< eco/bypass.tcl flow/common/eco.tcl $(ECO1_TOOLS))
 $(ECO1)/eco.odb: $(ECO1)/eco.sig
 	$(call layout,$(ECO1_ENV) START_DB=$(TOP)/final.odb,eco/bypass.tcl,$(ECO1)/eco.log)
 eco1: $(ECO1)/eco.odb
@@ -87,3 +89,65 @@ $(filter %.lib,$(ECO1_VIEWS)) $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_FINAL)/
 views-eco1: $(ECO1_VIEWS)
 
 -include eco/checks.mk
+
+# equivalence of the changed top with the patched RTL, the partitions
+# compared at their pins; it stands in for sign-off's equiv on the two
+# registers that sign-off leaves undecided
+.PHONY: equivalence-eco1
+equivalence-eco1: $(ECO1)/final.odb $(ECO1_SRC)/patched
+	$(call equivalence_top,himachal_fc,$(ECO1)/final.v,$(TOP)/stages,$(ECO1)/equivalence,$(ECO1_RTL),hfc_bank)
+
+# nets whose routing differs from release 1.1's, and the frozen check's
+# exceptions made from them and the change record
+$(ECO1)/changed_nets.tsv: $(ECO1)/final.odb scripts/changed_nets.py
+	python3 scripts/changed_nets.py $(TOP)/final.def $(ECO1)/final.def --out $@
+
+.PHONY: check-eco1-exceptions check-eco1-exceptions-fails write-eco1-exceptions
+ECO1_EXCEPTIONS = python3 scripts/frozen_exceptions.py --changes $(ECO1)/eco_changes.tsv --nets $(ECO1)/changed_nets.tsv
+check-eco1-exceptions: $(ECO1)/changed_nets.tsv scripts/frozen_exceptions.py
+	$(ECO1_EXCEPTIONS) --config signoff/himachal_fc_eco1.toml
+write-eco1-exceptions: $(ECO1)/changed_nets.tsv scripts/frozen_exceptions.py
+	$(ECO1_EXCEPTIONS) --config signoff/himachal_fc_eco1.toml --write
+
+# a copy of the configuration with one rerouted net left out must fail
+check-eco1-exceptions-fails: $(ECO1)/changed_nets.tsv scripts/frozen_exceptions.py
+	mkdir -p $(ECO1)/bad
+	awk '/nets that the router rerouted/ { skip = 1; print; next } skip == 1 { skip = 2; next } { print }' \
+	  signoff/himachal_fc_eco1.toml > $(ECO1)/bad/exceptions.toml
+	@if $(ECO1_EXCEPTIONS) --config $(ECO1)/bad/exceptions.toml > $(ECO1)/bad/exceptions.log 2>&1; then \
+	  echo "the exceptions check passed a list without one rerouted net"; exit 1; \
+	elif grep -q 'frozen_exceptions: FAIL' $(ECO1)/bad/exceptions.log; then \
+	  grep differs $(ECO1)/bad/exceptions.log; echo "the exceptions check failed on a list without one rerouted net, as it must"; \
+	else cat $(ECO1)/bad/exceptions.log; echo "the exceptions check reached no verdict"; exit 1; fi
+
+# sign-off of the change, after the top's own whole run
+.PHONY: signoff-eco1 signoff-eco1-timing
+ECO1_SIGNOFF_INPUTS := $(ECO1_FINAL)/himachal_fc.gds $(ECO1)/synth.v $(ECO1_SRC)/patched
+signoff-eco1-timing: $(ECO1_SIGNOFF_INPUTS)
+	signoff run -j 8 signoff/himachal_fc_eco1.toml --only slack,electrical,clocks --out $(BUILD)/signoff-eco1-timing
+signoff-eco1: $(ECO1_SIGNOFF_INPUTS) check-eco1-exceptions
+	signoff run -j 8 signoff/himachal_fc_eco1.toml --out $(BUILD)/signoff-eco1
+
+# hand-off of the changed top beside release 1.1's: netlist, GDS, LEF,
+# Liberty and SPEF at each corner, both modes' SDCs, the scan table and the
+# flat timing of both levels with the changed top
+HANDOFF_ECO1 := $(HANDOFF)/himachal_fc_eco1
+.PHONY: handoff-eco1
+$(HANDOFF_ECO1)/himachal_fc.v: $(ECO1)/final.odb
+	$(call handoff_copy,$(ECO1)/final.v)
+$(HANDOFF_ECO1)/%: $(ECO1_FINAL)/%
+	$(call handoff_copy,$<)
+$(HANDOFF_ECO1)/%.sdc: constraints/%.sdc
+	$(call handoff_copy,$<)
+$(HANDOFF_ECO1)/himachal_fc_bank_slack.rst: flat-timing-eco1
+	$(call handoff_copy,runs/himachal_fc_eco1_bank_slack.rst)
+$(HANDOFF_ECO1)/flat/%.tsv: flat-timing-eco1
+	$(call handoff_copy,$(ECO1)/flat/$*.tsv)
+
+ECO1_HANDOFF_FILES := $(addprefix $(HANDOFF_ECO1)/,himachal_fc.v himachal_fc.gds himachal_fc.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),himachal_fc_$(corner).lib himachal_fc_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),himachal_fc_$(mode).sdc) \
+  himachal_fc_bank_slack.rst $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,flat/$(mode)_$(corner).tsv)))
+handoff-eco1: $(ECO1_HANDOFF_FILES)
+	$(call check_boundary,$(HANDOFF_ECO1)/himachal_fc_func.sdc,$(HANDOFF_ECO1)/himachal_fc_shift.sdc)
+handoff: handoff-eco1

@@ -15,14 +15,129 @@ synth = "build/himachal_fc_eco1/synth.v"
 def = "build/himachal_fc_eco1/final.def"
 gds = "build/himachal_fc_eco1/final/himachal_fc.gds"
 
-# the routed, filled top of release 1.1. Every class is kept but the base
-# layers, since the change places six cells in the fill.
+# the routed, filled top of release 1.1. Two classes are not kept: logic,
+# because gating the merged hit and learn request changes the next state of
+# every register that they feed (2,367 of them, the learn queue among them),
+# which only a list of each register could except; and base_layers, because
+# the change places six cells where fillers stood. The netlist class keeps
+# every other cell and connection, and placement keeps every start cell in
+# its place.
 [frozen]
 start = "build/himachal_fc/final.def"
-keep = ["ports", "netlist", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
-except = []
-reason = "the planned change"
+# written by scripts/frozen_exceptions.py from the change's
+# record and the DEFs; make check-eco1-exceptions compares it
+except = [
+  # cells added (6)
+  "u_config.bypass$_SDFFE_PP0P_",
+  "bypass_inverter",
+  "bypass_load",
+  "bypass_hit_gate",
+  "bypass_learn_gate",
+  "bypass_read_gate",
+  # cells whose inputs moved to the gated nets, and the scan input that the new flop now drives (6)
+  "_075210_",
+  "_080864_",
+  "rebuffer9351",
+  "remap11510",
+  "remap11542",
+  "u_config.learn_enable$_SDFFE_PP1P_",
+  # fillers removed under the new cells (30)
+  "FILLER_150_7478",
+  "FILLER_150_7480",
+  "FILLER_150_7482",
+  "FILLER_150_7484",
+  "FILLER_150_7486",
+  "FILLER_150_7488",
+  "FILLER_150_7490",
+  "FILLER_150_7492",
+  "FILLER_150_7494",
+  "FILLER_150_7496",
+  "FILLER_150_7498",
+  "FILLER_150_7500",
+  "FILLER_150_7502",
+  "FILLER_149_7504",
+  "FILLER_149_7506",
+  "FILLER_146_7503",
+  "FILLER_146_7505",
+  "FILLER_146_7507",
+  "FILLER_146_7509",
+  "FILLER_146_7511",
+  "FILLER_109_8917",
+  "FILLER_109_8919",
+  "FILLER_109_8921",
+  "FILLER_129_7557",
+  "FILLER_129_7559",
+  "FILLER_129_7561",
+  "FILLER_192_7331",
+  "FILLER_192_7333",
+  "FILLER_192_7335",
+  "FILLER_192_7337",
+  # nets of the edit (16)
+  "_009555_",
+  "_009556_",
+  "_015699_",
+  "_025128_",
+  "_033424_",
+  "_045251_",
+  "_045252_",
+  "bypass",
+  "bypass_n",
+  "bypass_next",
+  "clknet_leaf_31_clock_branch3_0",
+  "gated_hit_n",
+  "gated_learn_n",
+  "net8090",
+  "net8381",
+  "read_data_2_n",
+  # nets that the router rerouted while it repaired the new wires' first violations (44)
+  "_000888_",
+  "_001779_",
+  "_002181_",
+  "_002706_",
+  "_008143_",
+  "_008921_",
+  "_014915_",
+  "_015960_",
+  "_016048_",
+  "_016061_",
+  "_023980_",
+  "_023981_",
+  "_024036_",
+  "_024076_",
+  "_024077_",
+  "_024081_",
+  "_025130_",
+  "_025132_",
+  "_031270_",
+  "_038538_",
+  "net11332",
+  "net11689",
+  "net13809",
+  "net26390",
+  "net26536",
+  "net26798",
+  "net2797",
+  "net28015",
+  "net28905",
+  "net29017",
+  "net29549",
+  "net3444",
+  "net3445",
+  "net3872",
+  "net3941",
+  "net4059",
+  "net407",
+  "net5717",
+  "net752",
+  "net774",
+  "net7830",
+  "net9427",
+  "net9912",
+  "u_return_xbar.link_a[1242]",
+]
+reason = "the cells and nets of engineering change 1, the fillers under the new cells, and the nets that the router rerouted next to the new wires, each group named in the list's comments"
 
 
 [[mode]]
@@ -237,3 +352,32 @@ from = ["scan_in"]
 to = ["u_bank*.scan_in"]
 modes = ["func"]
 reason = "scan_en is held low in functional mode, so no flop takes its scan input"
+
+# the change's own targets: six cells added in the fill, no start cell moved
+# or removed, the nets of the change record rerouted, and slack held at
+# release 1.1's sign-off figures (setup +7.31 ps at func SS, hold +11.34 ps
+# at FF)
+[[goal]]
+figure = "cells_added"
+min = 6
+max = 6
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.00731
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.011337
