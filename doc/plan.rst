@@ -757,3 +757,107 @@ starting budgets are refined from flat timing across both levels. The lookup
 hop from the west end, the engine hop from the east end and the return hop to
 the east end must each close in one cycle to the farthest bank at the slow
 corner with OCV.
+
+Engineering change 1: lookup bypass
+-----------------------------------
+
+Release 1.2 adds the lookup bypass (``CONTROL`` bit 2, see Himachal-FC
+interface, Lookup bypass) to release 1.1 as an engineering change on its
+routed, filled database. While the bit is set, every lookup is answered as a
+miss with its own default action and offers no learned miss, so a pipe keeps
+forwarding on the upstream's default actions while the cache is out of use
+for debug or while its entries are rewritten through installs and deletes.
+The partitions are not changed, and their release 1.1 views are used.
+
+The frozen design is release 1.1: its RTL, constraints and layout scripts are
+unchanged, so make rebuilds its database, and the change is a script on that
+database (``eco/bypass.tcl``). The RTL and testbench changes are patches in
+``eco/`` that make applies to a copy of ``rtl/``, ``tb/`` and
+``tests/cases/``.
+
+Netlist edit
+~~~~~~~~~~~~
+
+The change is made at net level, and the RTL patch is written the same way,
+so that equivalence of the changed netlist with the patched RTL proves the
+hand edit. Gating the merged learn request changes the next state of every
+learn-queue entry (about 2,400 registers), so copying the changed registers'
+fan-in cones from a new synthesis would bring in about 6,000 unsized cells at
+the crowded east end. The edit instead gates the merge registers' outputs
+ahead of all their functional loads, which leaves every other cone as it is.
+
+The merge registers have only an inverted output (``QN``), so the gates act on
+the inverted nets. The scan input of the next register in each chain stays on
+``QN``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - cell
+     - function
+   * - ``u_config.bypass$_SDFFE_PP0P_``
+     - SDFHx1_ASAP7_75t_R
+     - ``CONTROL`` bit 2, reset 0, named as synthesis names it in the patched
+       RTL
+   * - ``bypass_load``
+     - AO33x2_ASAP7_75t_R
+     - next state: reset & ((~write & bypass) | (write & data bit 2)), on the
+       same write enable, hold enable and reset nets as ``CONTROL`` bit 1
+   * - ``bypass_inverter``
+     - INVx2_ASAP7_75t_R
+     - the bit at its true value, for the load cell and the two gates
+   * - ``bypass_hit_gate``
+     - OR2x2_ASAP7_75t_R
+     - merged hit, inverted, forced high (no hit) while the bit is set
+   * - ``bypass_learn_gate``
+     - OR2x2_ASAP7_75t_R
+     - merged learn request, inverted, forced high (no learn) while the bit is
+       set
+   * - ``bypass_read_gate``
+     - OA21x2_ASAP7_75t_R
+     - bit 2 of the register read data, inverted: low when ``CONTROL`` is read
+       with the bit set
+
+The script finds each net by query and stops if the structure around it is
+not what it expects: the merge registers by name, the ``CONTROL`` write
+enable, hold enable and reset at the load cell of bit 1, the write data from
+the bridge's ``key[2]`` register, the read select from the address decode that
+the write enable shares, and the read data term as the input of the
+response's select cell that reaches ``SEED_A`` bit 2.
+
+Placement, routing and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flop, its load cell and inverter are placed beside ``merged_learn`` and
+the other ``CONTROL`` bits, and each gate beside the loads that it drives.
+Each new cell takes the span of fill nearest its target whose fillers cover
+it exactly, so only those fillers are removed and no gap is left to fill
+again. Every other instance keeps its place. The nets that gained or lost a
+pin are routed by the top's ECO route (global route in incremental mode, then
+detailed route), and every other wire is kept unless the router reroutes it
+while it repairs the new wires. The change record lists the cells, fillers
+and nets, and the nets whose routing differs from release 1.1's are found
+from the two DEFs.
+
+The new flop joins the top chain of ``merged_learn`` right after it, and is
+clocked from ``merged_learn``'s leaf. That chain gains one flop and, since
+every SDFH stage inverts, its inversion flips. The change writes its own
+stitch record from the changed netlist, and the scan checks and the hand-off
+scan table read it.
+
+Sign-off of the change
+~~~~~~~~~~~~~~~~~~~~~~
+
+The change has its own sign-off configuration, ``himachal_fc_eco1``, with the
+top's locked limits, the patched RTL and testbench, the changed top's
+netlist, DEF and GDS, and the partitions' release 1.1 views. Its ``[frozen]``
+table starts from the release 1.1 DEF and keeps ports, netlist, clock tree,
+placement, pins, pin order and outline. Logic is not kept, because the gates
+change the next state of every register fed by the merged hit and learn
+nets, and the base layers are not kept, because the change places six cells
+in the fill. The exceptions are exactly the change record's cells and nets,
+the fillers removed under the new cells, and the nets that the router
+rerouted, each group with its reason. The change's targets are six cells
+added, none moved or removed, the recorded nets rerouted, and setup and hold
+slack at least release 1.1's.
