@@ -248,9 +248,9 @@ ps into ``u_bank4`` as before, and the worst hold at FF the lookup inputs'
 BUFx4, which the trial's step does not swap. The request path into
 ``u_bank4`` reads +7.9 ps on the ECO's parasitics, where its repeaters
 (BUFx2 and BUFx3 driving 10 to 19 fF at 82 to 93 ps each) were left by the
-ECO's sizing, which laypnr prices against area. In a session on trial 12e's
+ECO's sizing, which prices them against area. In a session on trial 12e's
 ECO database, four of them upsized by hand took that path to +118 ps.
-Trial 12f (a local branch, not merged into this history) swaps hold buffers of every size
+Trial 12f swaps hold buffers of every size
 and tries every larger drive on the buffers and inverters of each path under
 20 ps of setup at SS. In the same session the upsizing took 220 cells in
 89 s, and the eight worst paths left, up to +9.4 ps, were lookup inputs.
@@ -262,7 +262,9 @@ layout, after the release had started) upsized 220 cells, swapped 146 hold buffe
 ps of setup at SS and +11.7 ps of hold at FF, the request paths at +14.2 ps
 (+6.3 in trial 12e), the return paths at +25.6 ps (+13.8) and the outputs at
 +50.2 ps of setup and +18.4 ps of hold at FF. It was not signed off and is
-not in the release.
+not in the release. Its scripts were kept on a local branch that never landed,
+so they are not in this repository, and its figures cannot be rebuilt from
+it.
 
 Release 1.1
 -----------

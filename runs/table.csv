@@ -74,7 +74,7 @@ bank-release-1.1c,hfc_bank,make signoff from a clean checkout of 4ab22ba (SIGNOF
 top-release-1.1c,himachal_fc,make signoff from a clean checkout of 4ab22ba (SIGNOFF PASS; the layout of top-release-1.1b; lookup inputs +4.3 ps setup and +3.3 ps hold at FF),4.27,,3.30,,0,9672,51018,,,release_1_1.rst
 top-trunk-12e,himachal_fc,ECO centres the lookup inputs (dc19fe9: 137 hold buffers swapped to low Vt and 46 added); flat timing with via resistance (func SS setup on the u_bank4 request path; hold at FF),6.27,,12.22,,,,,,,himachal_fc_clock_trunk.rst
 top-trunk-12e-signoff,himachal_fc,sign-off slack and electrical checks on top-trunk-12e (42 of 42 and 13 of 13 items; setup lookup_key[66]; hold at FF lookup_key[23]),7.30,,11.30,,,,,,,himachal_fc_clock_trunk.rst
-top-trunk-12f,himachal_fc,ECO with upsizing of paths under 20 ps and hold-buffer swaps of every size (fourth run; three stopped on timer errors; a local branch not merged); flat-clock figures (lookup inputs setup at SS; hold at FF),10.6,,11.7,,,,,,,himachal_fc_clock_trunk.rst
+top-trunk-12f,himachal_fc,ECO with upsizing of paths under 20 ps and hold-buffer swaps of every size (fourth run; three stopped on timer errors; its scripts on a local branch that never landed and are not in this repository); flat-clock figures (lookup inputs setup at SS; hold at FF),10.6,,11.7,,,,,,,himachal_fc_clock_trunk.rst
 bank-release-1.1,hfc_bank,make signoff from a clean checkout of 90b10c8 (SIGNOFF PASS; the layout of bank-release-1.1b),45.95,,12.73,,0,3679,20054,,,release_1_1.rst
 top-release-1.1,himachal_fc,make signoff from a clean checkout of 90b10c8 (SIGNOFF PASS; the layout of top-trunk-12e; setup lookup_key[66]; hold at FF lookup_key[23]),7.31,,11.34,,0,9675,51018,,,release_1_1.rst
 top-flat-1.1,himachal_fc,flat timing of both levels on top-release-1.1 with via resistance (func SS setup on the u_bank4 request path; hold at FF; gap +0.6 ps at SS),6.27,,12.22,,,,,,,release_1_1.rst
