@@ -1,9 +1,11 @@
 # own checks of engineering change 1 on the changed top
 
+ECO1_CHECKS := $(ECO1)/checks
+ECO1_BAD := $(ECO1_CHECKS)/bad
 SCAN_RECORD := $(BUILD)/scan_record
 TOP_OWN_CHAINS := 96-127
 
-.PHONY: scan-record-eco1 check-scan-record check-scan-record-fails
+.PHONY: scan-record-eco1 check-scan-record check-scan-record-fails scan-table-eco1 scan-table-eco1-fails
 
 # stitch record of the top's own chains, traced through a routed netlist
 SCAN_RECORD_LEFS = $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) \
@@ -37,3 +39,21 @@ check-scan-record-fails: $(TOP)/final.odb scripts/scan_chains.py
 	@$(call must_fail,{ $(call scan_record,$(SCAN_RECORD)/bad/cut_chain.v,$(SCAN_RECORD)/bad/cut_chain.tsv,$(SCAN_RECORD)/bad/cut_chain.log) \
 	  && cmp $(TOP)/scan_chains.tsv $(SCAN_RECORD)/bad/cut_chain.tsv; },$(SCAN_RECORD)/bad/cut_chain.log,the cut chain,cannot trace)
 	@grep -h 'cannot trace' $(SCAN_RECORD)/bad/cut_chain.log
+
+# hand-off scan table of the whole changed top
+ECO1_SCAN_TABLE := $(HANDOFF)/himachal_fc_eco1/himachal_fc_scan_chains.tsv
+scan_table = python3 scripts/scan_table.py --bank-chains $(BANK)/scan_chains.tsv --banks $(TOP_BANKS) --top-chains $(1)
+
+$(ECO1_SCAN_TABLE): $(ECO1)/scan_chains.tsv scripts/scan_table.py
+	@mkdir -p $(@D)
+	$(call scan_table,$<) --out $@
+
+scan-table-eco1: $(ECO1_SCAN_TABLE)
+	$(call scan_table,$(ECO1)/scan_chains.tsv) --check $<
+
+# a copy with the third chain one flop longer
+scan-table-eco1-fails: $(ECO1_SCAN_TABLE)
+	mkdir -p $(ECO1_BAD)
+	awk 'BEGIN { FS = OFS = "\t" } NR == 4 { $$3 += 1 } { print }' $< > $(ECO1_BAD)/scan_table.tsv
+	@$(call must_fail,$(call scan_table,$(ECO1)/scan_chains.tsv) --check $(ECO1_BAD)/scan_table.tsv > $(ECO1_BAD)/scan_table.log,\
+	  $(ECO1_BAD)/scan_table.log,the table with one length changed,scan_table: FAIL)
