@@ -2,10 +2,12 @@
 
 ECO1_CHECKS := $(ECO1)/checks
 ECO1_BAD := $(ECO1_CHECKS)/bad
+ECO1_FLAT := $(ECO1)/flat
 SCAN_RECORD := $(BUILD)/scan_record
 TOP_OWN_CHAINS := 96-127
 
-.PHONY: scan-record-eco1 check-scan-record check-scan-record-fails scan-table-eco1 scan-table-eco1-fails
+.PHONY: scan-record-eco1 check-scan-record check-scan-record-fails scan-table-eco1 scan-table-eco1-fails \
+  flat-timing-eco1 flat-timing-eco1-fails flat-clock-eco1
 
 # stitch record of the top's own chains, traced through a routed netlist
 SCAN_RECORD_LEFS = $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) \
@@ -57,3 +59,41 @@ scan-table-eco1-fails: $(ECO1_SCAN_TABLE)
 	awk 'BEGIN { FS = OFS = "\t" } NR == 4 { $$3 += 1 } { print }' $< > $(ECO1_BAD)/scan_table.tsv
 	@$(call must_fail,$(call scan_table,$(ECO1)/scan_chains.tsv) --check $(ECO1_BAD)/scan_table.tsv > $(ECO1_BAD)/scan_table.log,\
 	  $(ECO1_BAD)/scan_table.log,the table with one length changed,scan_table: FAIL)
+
+# flat timing of both levels with the changed top, the partition taken as
+# the release's flat run takes it; in func mode the new cells' worst paths
+# are added, the cells named by the change record
+eco1_flat_env = $(call flat_env,$(1),$(2)) TOP_NETLIST=$(ECO1)/final.v TOP_SPEF=$(ECO1_FLAT)/himachal_fc.spef \
+  REPORT=$(ECO1_FLAT)/$(1)_$(2).tsv
+ECO1_CELLS = CELLS="$$(awk -F'\t' '$$1 == "cell_added" { print $$2 }' $(ECO1)/eco_changes.tsv)"
+
+flat-timing-eco1: $(TOP_FLAT)/hfc_bank.spef $(ECO1_FLAT)/himachal_fc.spef
+	$(foreach mode,func shift,$(foreach corner,SS FF,\
+	  $(call layout,$(call eco1_flat_env,$(mode),$(corner)) $(if $(filter func,$(mode)),$(ECO1_CELLS)),\
+	  scripts/flat_timing.tcl,$(ECO1_FLAT)/$(mode)_$(corner).log);))
+	python3 scripts/bank_slack_table.py $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO1_FLAT)/$(mode)_$(corner).tsv)) \
+	  --out runs/himachal_fc_eco1_bank_slack.rst
+	python3 scripts/cell_slack_table.py $(ECO1_FLAT)/func_SS.tsv $(ECO1_FLAT)/func_FF.tsv --changes $(ECO1)/eco_changes.tsv \
+	  --out runs/himachal_fc_eco1_cell_slack.rst
+
+# a cell name that matches nothing must stop the run, and a report without
+# one cell's rows must fail the table
+flat-timing-eco1-fails: $(TOP_FLAT)/hfc_bank.spef $(ECO1_FLAT)/himachal_fc.spef $(ECO1_FLAT)/func_SS.tsv
+	mkdir -p $(ECO1_BAD)
+	@if $(call layout_status,$(call eco1_flat_env,func,SS) REPORT=$(ECO1_BAD)/func_SS.tsv CELLS=bypass_missing_gate,\
+	  scripts/flat_timing.tcl,$(ECO1_BAD)/func_SS.log); then echo "flat timing passed a cell that does not exist"; exit 1; \
+	elif grep -q 'no cell bypass_missing_gate' $(ECO1_BAD)/func_SS.log; then \
+	  echo "flat timing stopped on a cell that does not exist, as it must"; \
+	else tail -5 $(ECO1_BAD)/func_SS.log; echo "flat timing stopped for another cause"; exit 1; fi
+	grep -v bypass_read_gate $(ECO1_FLAT)/func_SS.tsv > $(ECO1_BAD)/func_SS_cut.tsv
+	@$(call must_fail,python3 scripts/cell_slack_table.py $(ECO1_BAD)/func_SS_cut.tsv $(ECO1_FLAT)/func_FF.tsv \
+	  --changes $(ECO1)/eco_changes.tsv --out $(ECO1_BAD)/cell_slack.rst > $(ECO1_BAD)/cell_slack.log,\
+	  $(ECO1_BAD)/cell_slack.log,the report without bypass_read_gate,FAIL. [0-9]+ figures missing)
+
+# clock balance of both levels in flat timing, the new register traced too
+ECO1_CLOCK_TRACE = $(FLAT_CLOCK_TRACE) u_config.bypass$$_SDFFE_PP0P_/CLK
+flat-clock-eco1: $(TOP_FLAT)/hfc_bank.spef $(ECO1_FLAT)/himachal_fc.spef
+	$(foreach corner,SS FF,$(call layout,$(call flat_clock_env,$(corner),$(ECO1_FLAT)/clock_$(corner).tsv) \
+	  TOP_NETLIST=$(ECO1)/final.v TOP_SPEF=$(ECO1_FLAT)/himachal_fc.spef TRACE='$(ECO1_CLOCK_TRACE)',\
+	  scripts/flat_clock.tcl,$(ECO1_FLAT)/clock_$(corner).log);)
+	@cat $(foreach corner,SS FF,$(ECO1_FLAT)/clock_$(corner).tsv)

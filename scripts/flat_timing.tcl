@@ -14,6 +14,21 @@ read_verilog $::env(TOP_NETLIST)
 link_design himachal_fc
 set_thread_count $::env(THREADS)
 
+# cells whose own worst paths are reported, looked up before the parasitics
+# are read so that a wrong name stops the run at once
+set path_cells {}
+if {[info exists ::env(CELLS)]} {
+  if {![llength $::env(CELLS)]} {
+    error "flat timing: CELLS names no cell"
+  }
+  foreach name $::env(CELLS) {
+    if {[llength [get_cells -quiet $name]] != 1} {
+      error "flat timing: no cell $name"
+    }
+    lappend path_cells $name
+  }
+}
+
 read_spef $::env(TOP_SPEF)
 for {set bank 0} {$bank < 8} {incr bank} {
   read_spef -path u_bank$bank $::env(BANK_SPEF)
@@ -51,6 +66,29 @@ for {set bank 0} {$bank < 8} {incr bank} {
     foreach {check delay} {setup max hold min} {
       set paths [find_timing_paths -through $pins -path_delay $delay -group_path_count 1 -sort_by_slack]
       lappend rows [list u_bank$bank ${path}_$check [slack_of $paths "$path $check of u_bank$bank"]]
+    }
+  }
+}
+
+# a register's paths from its clock pin and to its data pin, any other
+# cell's paths through its outputs
+foreach name $path_cells {
+  set clock_pin [get_pins -quiet $name/CLK]
+  if {[llength $clock_pin]} {
+    set groups [list launch [list -from $clock_pin] capture [list -to [get_pins $name/D]]]
+  } else {
+    set outputs {}
+    foreach pin [get_pins -of_objects [get_cells $name]] {
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    set groups [list through [list -through $outputs]]
+  }
+  foreach {path selection} $groups {
+    foreach {check delay} {setup max hold min} {
+      set paths [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
+      lappend rows [list $name ${path}_$check [slack_of $paths "$path $check of $name"]]
     }
   }
 }
