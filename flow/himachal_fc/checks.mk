@@ -153,8 +153,9 @@ check-chains-fails: $(TOP_LAYOUT) $(BANK_LAYOUT)
 	mkdir -p $(TOP_CHECKS_BAD)
 	end=$$(sed -n 's/^ *assign scan_out\[96\] = \(.*\);/\1/p' $(TOP_CHECKED)/final.v) && test -n "$$end" && \
 	  sed "s/(scan_in\[97\])/($$end)/" $(TOP_CHECKED)/final.v > $(TOP_CHECKS_BAD)/long_chain.v
-	awk '!done && /^ SDFH/ && sub(/\.CLK\(clknet_leaf_[0-9]+_clk\)/, ".CLK(ring_clk)") { done = 1 } { print }' \
+	awk '!done && /^ SDFH/ && !/ring_clk/ && sub(/\.CLK\(clknet_leaf_[^)]+\)/, ".CLK(ring_clk)") { done = 1 } { print }' \
 	  $(TOP_CHECKED)/final.v > $(TOP_CHECKS_BAD)/two_clocks.v
+	! cmp -s $(TOP_CHECKED)/final.v $(TOP_CHECKS_BAD)/two_clocks.v
 	stage=$$(grep -A 3 'u_acknowledge_sync\.first_stage' $(TOP_CHECKED)/final.v | sed -n 's/.*\.QN(\([^)]*\)).*/\1/p' | head -1) && \
 	  test -n "$$stage" && \
 	  sed "s/^\( *assign scan_out\[127\] = \).*;/\1$$stage;/" $(TOP_CHECKED)/final.v > $(TOP_CHECKS_BAD)/first_stage_end.v
