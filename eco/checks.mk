@@ -7,7 +7,8 @@ SCAN_RECORD := $(BUILD)/scan_record
 TOP_OWN_CHAINS := 96-127
 
 .PHONY: scan-record-eco1 check-scan-record check-scan-record-fails scan-table-eco1 scan-table-eco1-fails \
-  flat-timing-eco1 flat-timing-eco1-fails flat-clock-eco1
+  eco1-checks eco1-checks-fails check-top-clock-eco1 check-top-clock-eco1-fails flat-timing-eco1 \
+  flat-timing-eco1-fails flat-clock-eco1
 
 # stitch record of the top's own chains, traced through a routed netlist
 SCAN_RECORD_LEFS = $(SC_LEF) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEFS) \
@@ -59,6 +60,33 @@ scan-table-eco1-fails: $(ECO1_SCAN_TABLE)
 	awk 'BEGIN { FS = OFS = "\t" } NR == 4 { $$3 += 1 } { print }' $< > $(ECO1_BAD)/scan_table.tsv
 	@$(call must_fail,$(call scan_table,$(ECO1)/scan_chains.tsv) --check $(ECO1_BAD)/scan_table.tsv > $(ECO1_BAD)/scan_table.log,\
 	  $(ECO1_BAD)/scan_table.log,the table with one length changed,scan_table: FAIL)
+
+# the top's own checks on the changed layout. The layouts are brought up to
+# date here, and -o keeps the sub-make from walking the release's stages
+# again; their stamps would rewrite files in the release build.
+ECO1_CHECK_FLAGS = --no-print-directory -o $(ECO1)/scan_chains.tsv -o $(BANK)/final.odb \
+  -o $(BANK_ROUTED)/hfc_bank.lef TOP_CHECKED=$(ECO1) TOP_CHECKS=$(ECO1_CHECKS)
+
+eco1-checks: $(ECO1)/scan_chains.tsv $(BANK)/final.odb check-top-clock-eco1
+	$(MAKE) $(ECO1_CHECK_FLAGS) sim-top-scan sim-top-reset check-top-cells check-pins check-chains
+
+eco1-checks-fails: $(ECO1)/scan_chains.tsv $(BANK)/final.odb check-top-clock-eco1-fails
+	$(MAKE) $(ECO1_CHECK_FLAGS) sim-top-scan-fails sim-top-reset-fails check-top-cells-fails check-pins-fails check-chains-fails
+
+# clock report of the changed top, on its DEF and the router's parasitics
+check-top-clock-eco1: $(ECO1)/final.odb
+	mkdir -p $(ECO1_FINAL)
+	$(foreach corner,SS TT FF,$(call top_clock_report,$(corner),$(ECO1)/final.def,$(ECO1)/final.spef,$(ECO1_FINAL)/clock_$(corner).tsv,$(BANK_ROUTED)/clock_$(corner).tsv);)
+	@cat $(foreach corner,SS TT FF,$(ECO1_FINAL)/clock_$(corner).tsv)
+
+check-top-clock-eco1-fails: $(ECO1)/final.odb
+	mkdir -p $(ECO1_BAD)
+	grep -v insertion_mean_ps $(BANK_ROUTED)/clock_SS.tsv > $(ECO1_BAD)/bank_clock_SS.tsv
+	@if $(call top_clock_run,SS,$(ECO1)/final.def,$(ECO1)/final.spef,$(ECO1_BAD)/clock_SS.tsv,$(ECO1_BAD)/bank_clock_SS.tsv); then \
+	  echo "the report passed without the partition's insertion delay"; exit 1; \
+	elif grep -q 'no insertion delay' $(ECO1_BAD)/clock_SS.log; then \
+	  echo "the report failed without the partition's insertion delay, as it must"; \
+	else tail -5 $(ECO1_BAD)/clock_SS.log; echo "the report stopped for another cause"; exit 1; fi
 
 # flat timing of both levels with the changed top, the partition taken as
 # the release's flat run takes it; in func mode the new cells' worst paths
