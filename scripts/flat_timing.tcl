@@ -89,6 +89,9 @@ foreach name $path_cells {
     foreach {check delay} {setup max hold min} {
       set paths [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
       lappend rows [list $name ${path}_$check [slack_of $paths "$path $check of $name"]]
+      set worst [lindex $paths 0]
+      puts [format "flat timing: %s %s %s from %s to %s" $name $path $check \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]]]
     }
   }
 }
