@@ -47,7 +47,7 @@ check-scan-record-fails: $(TOP)/final.odb scripts/scan_chains.py
 ECO1_SCAN_TABLE := $(HANDOFF)/himachal_fc_eco1/himachal_fc_scan_chains.tsv
 scan_table = python3 scripts/scan_table.py --bank-chains $(BANK)/scan_chains.tsv --banks $(TOP_BANKS) --top-chains $(1)
 
-$(ECO1_SCAN_TABLE): $(ECO1)/scan_chains.tsv scripts/scan_table.py
+$(ECO1_SCAN_TABLE): $(ECO1)/scan_chains.tsv $(BANK)/scan_chains.tsv scripts/scan_table.py
 	@mkdir -p $(@D)
 	$(call scan_table,$<) --out $@
 
