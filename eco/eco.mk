@@ -147,7 +147,8 @@ $(HANDOFF_ECO1)/flat/%.tsv: flat-timing-eco1
 ECO1_HANDOFF_FILES := $(addprefix $(HANDOFF_ECO1)/,himachal_fc.v himachal_fc.gds himachal_fc.lef \
   $(foreach corner,$(HANDOFF_CORNERS),himachal_fc_$(corner).lib himachal_fc_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),himachal_fc_$(mode).sdc) \
-  himachal_fc_bank_slack.rst $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,flat/$(mode)_$(corner).tsv)))
-handoff-eco1: $(ECO1_HANDOFF_FILES)
+  himachal_fc_bank_slack.rst $(foreach mode,$(HANDOFF_MODES),$(foreach corner,SS FF,flat/$(mode)_$(corner).tsv)) \
+  himachal_fc_scan_chains.tsv)
+handoff-eco1: $(ECO1_HANDOFF_FILES) scan-table-eco1
 	$(call check_boundary,$(HANDOFF_ECO1)/himachal_fc_func.sdc,$(HANDOFF_ECO1)/himachal_fc_shift.sdc)
 handoff: handoff-eco1
