@@ -50,16 +50,22 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
      seed_window = 0;
      control_window = 0;
      inserts_low = 0;
-@@ -280,13 +301,26 @@
+@@ -280,13 +301,36 @@
      seed_window = 0;
    endfunction
  
 -  function automatic void control_write_begin();
 +  function automatic void control_write_begin(input word_t value);
      control_window = 1;
-+    bypass_window++;
-+    bypass_changing = value[2] != bypass;
 +    bypass_next = value[2];
++  endfunction
++
++  // the write's header is on ring_in, so lookups from now on may see either bit
++  function automatic void control_write_sent();
++    if (control_window && bypass_next != bypass) begin
++      bypass_window++;
++      bypass_changing = 1;
++    end
 +  endfunction
 +
 +  // the write's DONE header is on ring_out, so lookups from now on see the new bit
@@ -68,6 +74,10 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
 +      bypass = bypass_next;
 +      bypass_changing = 0;
 +    end
++  endfunction
++
++  function automatic word_t control_value();
++    return {13'h0, bypass, parity_invert, learning};
    endfunction
  
    function automatic void control_write_done(input word_t value);
@@ -78,7 +88,7 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
      control_window = 0;
    endfunction
  
-@@ -517,6 +551,9 @@
+@@ -517,6 +561,9 @@
      request.state_alternate = flow.alternate;
      request.busy_learned = flow.learned_while_busy;
      request.busy_learned_action = flow.learned_action;
@@ -88,7 +98,7 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
      expected.push_back(request);
      taken++;
    endfunction
-@@ -614,6 +651,19 @@
+@@ -614,6 +661,19 @@
      if (hit && learn) begin
        fail($sformatf("hit with result_learn set for %s", name));
      end
@@ -108,7 +118,7 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
      if (request.busy) begin
        judge_busy(request, hit, action, name);
      end else begin
-@@ -682,6 +732,62 @@
+@@ -682,6 +742,62 @@
      end
    endfunction
  
@@ -195,12 +205,12 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        end
        payload.push_back(value);
        ring_command(OP_WRITE, address, payload, status, data);
-@@ -728,7 +733,24 @@
+@@ -728,7 +733,29 @@
          ready_mode = READY_HIGH;
        end
        if (address == REG_CONTROL) begin
 -        u_model.control_write_done(status == RSP_DONE ? value : {14'h0, u_model.parity_invert, u_model.learning});
-+        u_model.control_write_done(status == RSP_DONE ? value : {13'h0, u_model.bypass, u_model.parity_invert, u_model.learning});
++        u_model.control_write_done(status == RSP_DONE ? value : u_model.control_value());
 +      end
 +    endtask
 +
@@ -215,13 +225,18 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +    endtask
 +
 +    task automatic watch_control_write(input int write);
++      wait ((ring_in_valid === 1'b1 && ring_in_data == header(STATION, OP_WRITE, REG_CONTROL)) || write != control_writes);
++      if (write != control_writes) begin
++        return;
++      end
++      u_model.control_write_sent();
 +      wait_response_header();
 +      if (write == control_writes && ring_out_data == header(STATION, RSP_DONE, REG_CONTROL)) begin
 +        u_model.control_write_seen();
        end
      endtask
  
-@@ -3713,6 +3735,466 @@
+@@ -3713,6 +3740,469 @@
        sweep(background);
      endtask
  
@@ -317,7 +332,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +        lookup_once(fresh, !value[1] || value[2]);
 +        wait_results();
 +      end
-+      expect_reg(REG_CONTROL, CONTROL_NORMAL);
++      expect_reg(REG_CONTROL, u_model.control_value());
 +      settle();
 +      case_end();
 +    endtask
@@ -586,7 +601,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      if (u_ring.last_header_edge != reset_end_edge + 1) begin
 +        fail($sformatf("READ header sampled at ring edge %0d, the reset ended at %0d", u_ring.last_header_edge, reset_end_edge));
 +      end
-+      if (status != RSP_DONE || data != CONTROL_BYPASS) begin
++      if (status != RSP_DONE || data != CONTROL_BYPASS || data != u_model.control_value()) begin
 +        fail($sformatf("CONTROL after a ring reset answered %h %h", status, data));
 +      end
 +      @(negedge clk);
@@ -638,7 +653,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +        ring_command(OP_READ, REG_CONTROL, payload, status, data);
 +        tries++;
 +      end while (status == RSP_NOT_READY && tries < 8);
-+      if (status != RSP_DONE || data != CONTROL_RESET) begin
++      if (status != RSP_DONE || data != CONTROL_RESET || data != u_model.control_value()) begin
 +        fail($sformatf("CONTROL after a core reset answered %h %h", status, data));
 +      end
 +      set_mix(fresh, 0, 1, fresh, 0);
@@ -673,6 +688,9 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      if (u_model.hits != hits) begin
 +        fail($sformatf("%0d hits while bypassed across a seed write", u_model.hits - hits));
 +      end
++      if (u_model.control_value() != CONTROL_BYPASS) begin
++        fail($sformatf("model holds CONTROL %h after a seed write", u_model.control_value()));
++      end
 +      expect_reg(REG_CONTROL, CONTROL_BYPASS);
 +      expect_reg(REG_SEED_B, SEED_B_CASE);
 +      write_reg(REG_CONTROL, CONTROL_NORMAL);
@@ -688,7 +706,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
    endclass
  
    scenario scenarios = new;
-@@ -3733,6 +4215,10 @@
+@@ -3733,6 +4223,10 @@
        "second_review": scenarios.run_second_review();
        "workload": scenarios.run_workload();
        "parity": scenarios.run_parity();
