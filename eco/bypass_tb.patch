@@ -717,6 +717,18 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      scenarios.wait_results();
+diff -ruN a/tb/tb.mk b/tb/tb.mk
+--- a/tb/tb.mk
++++ b/tb/tb.mk
+@@ -4,7 +4,7 @@
+ TB_BUILD ?= build/tb
+ TB_THREADS ?= 3
+ TB_PERIOD_NS ?= 0.8888
+-TB_TESTS := latency learn ring core_reset ring_reset ring_reset_out review second_review workload parity
++TB_TESTS := latency learn ring core_reset ring_reset ring_reset_out review second_review workload parity bypass bypass_resets
+ 
+ TB_RTL := rtl/hfc_pkg.sv $(filter-out rtl/hfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+ TB_MODELS := $(sort $(wildcard tb/models/*.sv))
 diff -ruN a/tests/cases/hfc_bypass_cases.svh b/tests/cases/hfc_bypass_cases.svh
 --- a/tests/cases/hfc_bypass_cases.svh
 +++ b/tests/cases/hfc_bypass_cases.svh
