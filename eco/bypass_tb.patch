@@ -15,14 +15,14 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
    bit settle_mode = 0;
    bit in_reset = 0;
  
-+  // lookup bypass, and the value a CONTROL write on its way brings
++  // lookup bypass
 +  bit bypass = 0;
 +  bit bypass_changing = 0;
 +  bit bypass_next = 0;
 +  int bypass_window = 0;
 +  int switched_window = -1;
 +
-+  // learned misses that must be accepted, the learn queue being known empty
++  // learned misses the queue must take
 +  bit must_learn [key_t];
 +
    flow_t flows [key_t];
@@ -60,7 +60,7 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
 +    bypass_next = value[2];
 +  endfunction
 +
-+  // the write's header is on ring_in, so lookups from now on may see either bit
++  // write header on ring_in
 +  function automatic void control_write_sent();
 +    if (control_window && bypass_next != bypass) begin
 +      bypass_window++;
@@ -68,7 +68,7 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
 +    end
 +  endfunction
 +
-+  // the write's DONE header is on ring_out, so lookups from now on see the new bit
++  // DONE header on ring_out
 +  function automatic void control_write_seen();
 +    if (control_window && bypass_changing) begin
 +      bypass = bypass_next;
@@ -118,11 +118,11 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
      if (request.busy) begin
        judge_busy(request, hit, action, name);
      end else begin
-@@ -682,6 +742,62 @@
+@@ -682,6 +742,61 @@
      end
    endfunction
  
-+  // a miss that the normal rules accept for this request
++  // normal miss allowed
 +  function automatic bit miss_allowed(input request_t request);
 +    flow_t flow;
 +    if (request.busy) begin
@@ -132,10 +132,9 @@ diff -ruN a/tb/hfc_ref_model.sv b/tb/hfc_ref_model.sv
 +    return flow.state != PRESENT && (flow.state != UNSURE || flow.miss_allowed);
 +  endfunction
 +
-+  // The bit a result shows. Inside a CONTROL write's window a hit, a stored
-+  // action or a learn is normal, a plain miss of a key that must hit is
-+  // bypassed, and any other plain miss fits both. The results of one window
-+  // switch once, in order.
++  // inside a write's window a hit, a stored action or a learn is normal and a
++  // plain miss of a key that must hit is bypassed; any other plain miss fits
++  // both, so it neither moves nor breaks the one switch of the window
 +  function automatic bit bypass_shown(input request_t request, input logic hit, input action_t action, input logic learn,
 +                                      input string name);
 +    int shown;
@@ -236,7 +235,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        end
      endtask
  
-@@ -3713,6 +3740,469 @@
+@@ -3713,6 +3740,463 @@
        sweep(background);
      endtask
  
@@ -307,8 +306,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      endcase
 +    endtask
 +
-+    // bit 2 read back with bits 0 and 1 in every combination, and each bit
-+    // acting on its own
++    // CONTROL read back
 +    task automatic bypass_control();
 +      key_t present;
 +      key_t fresh;
@@ -337,8 +335,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // hits and learned misses of new flows while the bit is set: every
-+    // result bypassed, nothing offered to the engine, the table untouched
++    // bypass in steady traffic
 +    task automatic bypass_steady();
 +      key_t fresh [$];
 +      word_t inserts;
@@ -378,7 +375,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      expect_delta(REG_LEARN_DROPS, drops, 0, "LEARN_DROPS under the bypass");
 +      expect_reg(REG_OCCUPANCY, occupancy);
 +
-+      // the flows are all still there, and none of the new ones was learned
++      // table untouched
 +      write_reg(REG_CONTROL, CONTROL_NORMAL);
 +      hits = u_model.hits;
 +      sweep(background);
@@ -393,7 +390,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // a slot hit only while bypassed shows its hit bit, once
++    // hit bits under bypass
 +    task automatic bypass_hit_bits();
 +      key_t key;
 +      key_t other;
@@ -420,7 +417,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      end
 +      expect_word(bank, word, 16'h0000, "second read after bypassed hits");
 +
-+      // and a normal hit of the other slot afterwards
++      // normal hit of the neighbour
 +      write_reg(REG_CONTROL, CONTROL_NORMAL);
 +      lookup_once(other, 0);
 +      wait_results();
@@ -432,8 +429,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // installs, deletes, a rewrite and a broken entry while bypassed, then
-+    // the new contents found once the bit is cleared
++    // ring commands under bypass
 +    task automatic bypass_commands();
 +      key_t added [$];
 +      key_t gone [$];
@@ -463,7 +459,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      end
 +      write_reg(REG_CONTROL, CONTROL_BYPASS);
 +
-+      // every one of them bypassed, the broken entry still flagged
++      // bypassed lookups of them
 +      watch = added;
 +      foreach (gone[i]) begin
 +        watch.push_back(gone[i]);
@@ -497,7 +493,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // a CONTROL write meeting a lookup every cycle
++    // write landing in traffic
 +    task automatic switch_under_traffic(input word_t value);
 +      int old_results;
 +      int new_results;
@@ -531,8 +527,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // the bit cleared under traffic: the first lookups after the response
-+    // hit and learn again
++    // bypass cleared in traffic
 +    task automatic bypass_clear();
 +      key_t few [$];
 +      key_t first;
@@ -574,8 +569,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // a ring reset alone while bypassed: a command in the first ring cycle
-+    // after it and lookups in every core cycle across it
++    // ring reset under bypass
 +    task automatic bypass_ring_reset();
 +      key_t fresh [$];
 +      word_t none [$];
@@ -620,8 +614,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // a core reset with bypassed learned misses every cycle: the bit is
-+    // cleared and the first lookup after the walk is learned
++    // core reset under bypass
 +    task automatic bypass_core_reset();
 +      key_t fresh [$];
 +      key_t none [$];
@@ -668,7 +661,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
-+    // a seed write while bypassed, a lookup presented every cycle
++    // seed write under bypass
 +    task automatic bypass_seed();
 +      key_t fresh [$];
 +      int hits;
@@ -706,7 +699,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
    endclass
  
    scenario scenarios = new;
-@@ -3733,6 +4223,10 @@
+@@ -3733,6 +4217,10 @@
        "second_review": scenarios.run_second_review();
        "workload": scenarios.run_workload();
        "parity": scenarios.run_parity();
@@ -732,27 +725,25 @@ diff -ruN a/tb/tb.mk b/tb/tb.mk
 diff -ruN a/tests/cases/hfc_bypass_cases.svh b/tests/cases/hfc_bypass_cases.svh
 --- a/tests/cases/hfc_bypass_cases.svh
 +++ b/tests/cases/hfc_bypass_cases.svh
-@@ -0,0 +1,22 @@
-+// bypass cases: a bucket for hit bits and one for a broken entry, each in
-+// a bitmap word of its own. With the anchors in place their keys land in
-+// table A.
+@@ -0,0 +1,20 @@
++// bypass buckets, each in a bitmap word of its own; with the anchors full
++// their keys land in table A
 +localparam logic [9:0] BYPASS_HIT_A = {2'd3, 8'h2A};
 +localparam logic [9:0] BYPASS_PARITY_A = {2'd1, 8'h0E};
 +
-+// CONTROL values: learning on, with and without the bypass
++// CONTROL values
 +localparam logic [15:0] CONTROL_BYPASS = 16'h0005;
 +localparam logic [15:0] CONTROL_NORMAL = 16'h0001;
 +localparam int CONTROL_CASES = 9;
 +localparam logic [15:0] CONTROL_VALUE [CONTROL_CASES] = '{
 +  16'h0004, 16'h0005, 16'h0007, 16'h0006, 16'h0002, 16'h0003, 16'hFFFD, 16'h0000, 16'h0001};
 +
-+// flows learned before the cases, new flows offered in their traffic, and
-+// cycles of bypassed traffic
++// traffic sizes
 +localparam int BYPASS_BACKGROUND = 24;
 +localparam int BYPASS_FRESH = 32;
 +localparam int BYPASS_CYCLES = 300;
 +
-+// writes that set and clear the bit under traffic, and the idle cycles after each
++// writes under traffic
 +localparam int BYPASS_SWITCHES = 3;
 +localparam int BYPASS_SWITCH_GAP = 36;
 diff -ruN a/tests/cases/hfc_ring_cases.svh b/tests/cases/hfc_ring_cases.svh
