@@ -87,7 +87,9 @@
       "+test=review",
       "+test=second_review",
       "+test=workload",
-      "+test=parity"
+      "+test=parity",
+      "+test=bypass",
+      "+test=bypass_resets"
     ],
     "timescale": "1ns/1ps"
   },
