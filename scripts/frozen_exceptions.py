@@ -28,11 +28,17 @@ def block(changes, nets):
     groups = [
         ("cells added", added),
         ("cells whose inputs moved to the gated nets, and the scan input that the new flop now drives", rewired),
-        ("fillers removed under the new cells", fillers),
         ("nets of the edit", sorted(planned)),
         ("nets that the router rerouted while it repaired the new wires' first violations", router),
     ]
-    lines = [MARK + " from the change's", "# record and the DEFs; make check-eco1-exceptions compares it", BEGIN]
+    lines = [
+        MARK + " from the change's",
+        "# record and the DEFs; make check-eco1-exceptions compares it. The",
+        f"# {len(fillers)} fillers removed under the new cells are in the record but not",
+        "# here: the check counts no filler as a removed cell, and fails a name",
+        "# that matches nothing.",
+        BEGIN,
+    ]
     for title, names in groups:
         lines.append(f"  # {title} ({len(names)})")
         for name in names:

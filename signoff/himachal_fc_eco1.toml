@@ -27,7 +27,10 @@ start = "build/himachal_fc/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 # written by scripts/frozen_exceptions.py from the change's
-# record and the DEFs; make check-eco1-exceptions compares it
+# record and the DEFs; make check-eco1-exceptions compares it. The
+# 30 fillers removed under the new cells are in the record but not
+# here: the check counts no filler as a removed cell, and fails a name
+# that matches nothing.
 except = [
   # cells added (6)
   "u_config.bypass$_SDFFE_PP0P_",
@@ -43,37 +46,6 @@ except = [
   "remap11510",
   "remap11542",
   "u_config.learn_enable$_SDFFE_PP1P_",
-  # fillers removed under the new cells (30)
-  "FILLER_150_7478",
-  "FILLER_150_7480",
-  "FILLER_150_7482",
-  "FILLER_150_7484",
-  "FILLER_150_7486",
-  "FILLER_150_7488",
-  "FILLER_150_7490",
-  "FILLER_150_7492",
-  "FILLER_150_7494",
-  "FILLER_150_7496",
-  "FILLER_150_7498",
-  "FILLER_150_7500",
-  "FILLER_150_7502",
-  "FILLER_149_7504",
-  "FILLER_149_7506",
-  "FILLER_146_7503",
-  "FILLER_146_7505",
-  "FILLER_146_7507",
-  "FILLER_146_7509",
-  "FILLER_146_7511",
-  "FILLER_109_8917",
-  "FILLER_109_8919",
-  "FILLER_109_8921",
-  "FILLER_129_7557",
-  "FILLER_129_7559",
-  "FILLER_129_7561",
-  "FILLER_192_7331",
-  "FILLER_192_7333",
-  "FILLER_192_7335",
-  "FILLER_192_7337",
   # nets of the edit (16)
   "_009555_",
   "_009556_",
@@ -137,7 +109,7 @@ except = [
   "net9912",
   "u_return_xbar.link_a[1242]",
 ]
-reason = "the cells and nets of engineering change 1, the fillers under the new cells, and the nets that the router rerouted next to the new wires, each group named in the list's comments"
+reason = "the cells and nets of engineering change 1, and the nets that the router rerouted while it repaired the new wires, each group named in the list's comments"
 
 
 [[mode]]
