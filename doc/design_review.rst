@@ -6,8 +6,9 @@ working concrete cases through it, and the first full pass through sign-off
 was reviewed the same way. Each row below is a fault that was shown with a
 failing case, the change made, and the test or run that covers it. Rows R1
 to R11 come from the first review of the plan, rows S1 to S6 from a second
-reading, rows C1 to C7 from the review of the first full pass, and rows K1
-to K5 from the review of the release 1.1 clock plan. Bench runs
+reading, rows C1 to C7 from the review of the first full pass, rows K1
+to K5 from the review of the release 1.1 clock plan, and rows E1 to E4 from
+the review of engineering change 1, the lookup bypass. Bench runs
 are named by their ``+test`` value and layout runs as in the run table.
 
 .. list-table::
@@ -300,3 +301,69 @@ are named by their ``+test`` value and layout runs as in the run table.
        never sized.
      - ECO log (trim sizes and gaps), own clock report (port registers'
        window)
+   * - E1
+     - The plan copied the changed registers' fan-in cones from a fresh
+       synthesis into the database. The learn offer feeds the learn queue's
+       write and accept logic, so all 2,304 queue entry flops and about 70
+       other registers change their next state, and their cones hold about
+       6,000 cells (24 key compares of 104 bits and the load muxes) in the
+       crowded east end, unsized and without the release's repairs.
+     - high
+     - The change is made at net level: one scan flop for ``CONTROL`` bit 2
+       on the existing write enable, one gate on the merged hit net ahead of
+       all its loads, one on the merged learn net, one on bit 2 of the read
+       path, with an inverter and the flop's load cell. The RTL patch is
+       written the same way, and equivalence with the patched RTL proves the
+       edit.
+     - the change's sign-off (``top-eco1-signoff``): ``frozen`` with
+       ``cells_added`` 6 against the planned six and ``nets_rerouted`` 60
+       against the change record; ``rtl`` against the patched RTL; ``equiv``
+       against the resynthesized patched RTL, with two hash registers left
+       undecided by its conflict bound and the project's equivalence run in
+       their place (run record Engineering change 1)
+   * - E2
+     - Bypass is set and software writes ``SEED_A``: ``lookup_ready`` still
+       falls for the drain and the 256-address walk (about 270 cycles), so
+       the bypass does not serve a seed change. Holding ``lookup_ready`` high
+       instead would let one hot flow starve the walk at its two banks, and
+       the write would never be answered.
+     - medium
+     - The bypass does not change the table clear: a seed write lowers
+       ``lookup_ready`` for the walk with or without it, and the purpose is
+       stated for debug and for installs and deletes. ``CONTROL`` is unchanged
+       through the clear.
+     - bench case ``bypass_seed`` in run ``bypass_resets`` (a lookup every
+       cycle, ``lookup_ready`` low for the walk, results resume as bypassed
+       misses with their default actions, ``CONTROL`` still 0x0005), on the
+       RTL and on the changed netlist (``top-eco1-signoff``, bench and
+       gatesim)
+   * - E3
+     - The final database is filled, so placing any new cell removes
+       fillers, and the frozen placement check fails on a removed start
+       cell. The ECO's route also strips the wires of every net that the
+       router names in a violation, so nets outside the patch can be
+       rerouted.
+     - medium
+     - Each new cell takes the span of fill that its fillers cover exactly,
+       so only those 30 fillers go and none is added; no other instance
+       moves. The nets whose routing differs from release 1.1's are found
+       from the DEFs, and the frozen exceptions are generated from them and
+       the change record, each group with its reason (44 nets rerouted by
+       the router beside the 16 of the edit).
+     - ``frozen`` in ``top-eco1-signoff``: ``cells_moved`` 0,
+       ``cells_removed`` 0 (the check counts no filler), placement kept;
+       ``make check-eco1-exceptions`` and its failing copy
+   * - E4
+     - The new flop joins a 309-flop top chain, which then has 310 flops and
+       no longer inverts. The scan shift simulation and the chain check read
+       each chain's length and inversion from the frozen stage's record, and
+       the hand-off scan table would still say 309 and inverting, so chip
+       test would miscompare every bit of that chain.
+     - low
+     - The change writes its own stitch record from the changed netlist
+       (chain 98: 310 flops, not inverting), and the scan checks and the
+       hand-off scan table read it.
+     - ``sim-top-scan`` and ``check-chains`` on the changed top
+       (``make eco1-checks``), ``check-scan-record`` (the tracer rebuilds
+       release 1.1's record), ``scan-table-eco1`` (the hand-off table held
+       to the record)

@@ -1,0 +1,107 @@
+Engineering change 1
+====================
+
+Engineering change 1 adds the lookup bypass (``CONTROL`` bit 2) to the routed,
+filled top of release 1.1 (plan, Engineering change 1: lookup bypass). The
+runs below were made on the release 1.1 build of ``90b10c8``, with the
+change's scripts of the commits named. Each trial rebuilt the change from
+release 1.1's ``final.odb``; the partition and the top of release 1.1 were
+not rebuilt.
+
+Netlist edit
+------------
+
+The script found every net it needs by query on the first run, and placed
+each new cell in a span of fill whose fillers cover it exactly::
+
+   eco: merged hit, inverted           _009556_ (5 pins)
+   eco: merged learn, inverted         _009555_ (3 pins)
+   eco: core reset                     net8381 (23 pins)
+   eco: CONTROL write enable           _045251_ (4 pins)
+   eco: CONTROL hold enable            _045252_ (3 pins)
+   eco: write data bit 2               _015699_ (7 pins)
+   eco: CONTROL read select, inverted  _025128_ (2 pins)
+   eco: read data bit 2, inverted      _033424_ (3 pins)
+   eco: u_config.bypass$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_R) at (403.812, 178.470) MX in place of FILLER_150_7478 ...
+   eco: bypass_hit_gate (OR2x2_ASAP7_75t_R) at (481.518, 167.400) R0 in place of FILLER_109_8917 FILLER_109_8919 FILLER_109_8921
+
+Six cells were added in place of 30 fillers, and the final stage's fill
+placed no new filler. Six existing cells changed a connection: the three
+loads of the merged hit (``rebuffer9351``, ``remap11542``, ``_080864_``), the
+load of the merged learn request (``remap11510``), the response's select cell
+(``_075210_``, two pins) and the scan input of ``u_config.learn_enable``,
+which now takes the new flop's output. The edit touches 16 nets, six of them
+new.
+
+Routing
+-------
+
+The first trial (eco1-a, commit ``c90cd83``) destroyed the wires of every
+touched net before routing. The router's first pass left 55 violations next
+to the new wires, and its repair rerouted 72 other nets. The frozen check
+counted 88 nets rerouted. Several touched nets are long (the core reset with
+25 pins, the clock leaf with 34, a scan enable with 12), so their new routes
+crossed many neighbours. Keeping their wires and letting the incremental
+global route and the router reconnect the new pins (eco1-b, commit
+``4fe25b5``) left 50 violations after the first pass and 44 other nets
+rerouted, 60 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - touched nets' wires
+     - violations after the first pass
+     - nets rerouted (frozen check)
+     - of them outside the edit
+   * - eco1-a
+     - destroyed
+     - 55
+     - 88
+     - 72
+   * - eco1-b
+     - kept
+     - 50
+     - 60
+     - 44
+
+The changed wires of the 44 nets lie between x = 395 and 463 um and y = 172
+and 190 um, around the flop, its load cell, the learn gate and the read gate
+(points that differ between the two DEFs). They are listed in the frozen
+exceptions with that reason. A router that reroutes only the touched
+nets was not found: the detailed router repairs its first pass's violations
+by ripping up the nets beside them.
+
+Frozen check
+------------
+
+The first frozen run kept every class. It failed ``logic`` with 2,367
+changes (``u_engine.u_learn_queue.action[0][0] (its logic differs from
+u_config.bypass$_SDFFE_PP0P_.QN on)`` and 2,366 more), which is the change's
+function: every register fed by the merged hit or learn request now depends
+on the bit. Logic is therefore not kept, and ``base_layers`` is not kept
+because six cells take the place of fillers. The second run listed the 30
+removed fillers and failed ``listed: 30 frozen.except names that match no
+change``, since the check counts no filler as a removed cell. The third run
+(commit ``049fde5``) passed 21 of 21 items with 72 exceptions: 6 cells added,
+6 cells rewired, 16 nets of the edit and 44 nets that the router rerouted.
+
+Equivalence
+-----------
+
+``equiv`` against the resynthesized patched RTL proves 9,802 of 9,804
+registers and leaves two undecided::
+
+   ERROR equiv        5 of 6 items passed, 110 s
+           error registers: 2 of 9804 registers' next states are undecided: u_hash_stage.hashed_a[4], u_hash_stage.hashed_b[5]
+
+Synthesis is deterministic (the frozen RTL synthesized again gives release
+1.1's netlist byte for byte), but the patched RTL's netlist has 52,020 cells
+against 51,195, and its XOR trees of these two hash bits are grouped
+differently from the layout's. The check's SAT search stops at 50,000
+conflicts, and ``patience = 8`` did not raise that bound. On the same miter
+both points are proved equal at about 171,000 conflicts each. The item is
+listed on the pending list as a fault of the command, and the project's own
+equivalence of the changed netlist with the patched RTL stands in for it.
+``rtl`` against the patched RTL passed (850 s), with 20 hash points resting
+on random runs, as in release 1.1.
