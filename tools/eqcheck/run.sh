@@ -3,10 +3,6 @@
 # folder, so it runs in the real build folder with its inputs one below.
 set -euo pipefail
 top=$1 netlist=$2 stages=$3 out=$4 libs=$5 rtl=$6
-# optional: the job file, and modules kept as black boxes (compared at
-# their pins)
-job=${7:-tools/eqcheck/job.yaml}
-boxes=${8:-}
 here=$(pwd)
 
 mkdir -p "$out"
@@ -21,11 +17,7 @@ for lib in $libs; do
   lib_flags+=(--lib "$lib")
   lib_list+=("'$lib'")
 done
-box_flags=()
-for box in $boxes; do
-  box_flags+=(--blackbox "$box")
-done
-gatesyn ref --top "$top" "${lib_flags[@]}" "${box_flags[@]}" --remove-port scan_out --threads 8 \
+gatesyn ref --top "$top" "${lib_flags[@]}" --remove-port scan_out --threads 8 \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl > "$work/ref.log" 2>&1
 
 python3 - "$netlist" "$work/in/netlist.v" <<'PY'
@@ -34,18 +26,15 @@ text = open(sys.argv[1]).read()
 text = re.sub(r",\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"\(scan_out,\s*", "(", text, count=1)
 text = re.sub(r"\n\s*scan_out,", "", text, count=1)
+text = re.sub(r"\n\s*output (\[\d+:\d+\] )?scan_out;", "", text)
 text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text)
-# scan outputs driven by port buffers keep their drivers on a wire of their own
-text = re.sub(r"\n(\s*)output (\[\d+:\d+\] )?scan_out;", r"\n\1wire \2scan_out_unused;", text)
-text = re.sub(r"\bscan_out\[", "scan_out_unused[", text)
-text = re.sub(r"\n\s*wire (\[\d+:\d+\] )?scan_out_unused;(?![\s\S]*scan_out_unused\[)", "", text)
-if re.search(r"(?<!\.)\bscan_out\b", text):
+if re.search(r"\bscan_out\b", text):
     sys.exit("scan_out is still in the netlist copy")
 open(sys.argv[2], "w").write(text)
 PY
 
 joined=$(IFS=,; echo "${lib_list[*]}")
-sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$joined|" "$here/$job" > "$work/job.yaml"
+sed -e "s|@TOP@|$top|g" -e "s|@LIBS@|$joined|" "$here/tools/eqcheck/job.yaml" > "$work/job.yaml"
 
 cd "$work"
 set +e
