@@ -184,7 +184,7 @@ signoff:
 	$(MAKE) signoff-top; top=$$?; \
 	$(MAKE) -k flat-timing flat-clock top-checks check-top-clock; own=$$?; \
 	$(MAKE) signoff-eco1; eco=$$?; \
-	$(MAKE) -k check-eco1-exceptions check-scan-record scan-record-eco1 eco1-checks flat-timing-eco1 flat-clock-eco1; eco_own=$$?; \
+	$(MAKE) -k check-eco1-exceptions equivalence-eco1 check-scan-record scan-record-eco1 eco1-checks flat-timing-eco1 flat-clock-eco1; eco_own=$$?; \
 	echo "signoff: release 1.1 top $$top, its own checks $$own, change 1 $$eco, its own checks $$eco_own"; \
 	test $$top -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0
 

@@ -90,13 +90,6 @@ views-eco1: $(ECO1_VIEWS)
 
 -include eco/checks.mk
 
-# equivalence of the changed top with the patched RTL, the partitions
-# compared at their pins; it stands in for sign-off's equiv on the two
-# registers that sign-off leaves undecided
-.PHONY: equivalence-eco1
-equivalence-eco1: $(ECO1)/final.odb $(ECO1_SRC)/patched
-	$(call equivalence_top,himachal_fc,$(ECO1)/final.v,$(TOP)/stages,$(ECO1)/equivalence,$(ECO1_RTL),hfc_bank)
-
 # nets whose routing differs from release 1.1's, and the frozen check's
 # exceptions made from them and the change record
 $(ECO1)/changed_nets.tsv: $(ECO1)/final.odb scripts/changed_nets.py
@@ -152,3 +145,24 @@ ECO1_HANDOFF_FILES := $(addprefix $(HANDOFF_ECO1)/,himachal_fc.v himachal_fc.gds
 handoff-eco1: $(ECO1_HANDOFF_FILES) scan-table-eco1
 	$(call check_boundary,$(HANDOFF_ECO1)/himachal_fc_func.sdc,$(HANDOFF_ECO1)/himachal_fc_shift.sdc)
 handoff: handoff-eco1
+
+# the changed netlist against the resynthesized patched RTL, register by
+# register, the partitions taken as their release 1.1 slow view; it stands in
+# for sign-off's equiv on the registers that sign-off leaves undecided
+.PHONY: equivalence-eco1 equivalence-eco1-fails
+ECO1_EQUIVALENCE_LIBS = $(LIB_FILES_SS) $(abspath $(BANK_ROUTED)/hfc_bank_SS.lib)
+equivalence-eco1: $(ECO1)/final.odb $(ECO1)/synth.v
+	$(call equivalence_netlists,himachal_fc,$(ECO1)/synth.v,$(ECO1)/final.v,$(ECO1)/equivalence,$(ECO1_EQUIVALENCE_LIBS))
+
+# a copy of the changed netlist whose learn gate no longer takes the bit
+equivalence-eco1-fails: $(ECO1)/final.odb $(ECO1)/synth.v
+	mkdir -p $(ECO1)/bad
+	awk '/ bypass_learn_gate / { gate = 1 } gate && sub(/\.B\(bypass\)/, ".B(1\x27b0)") { gate = 0 } { print }' \
+	  $(ECO1)/final.v > $(ECO1)/bad/ungated_learn.v
+	@if cmp -s $(ECO1)/final.v $(ECO1)/bad/ungated_learn.v; then echo "the bad copy equals the netlist"; exit 1; fi
+	@if $(call equivalence_netlists,himachal_fc,$(ECO1)/synth.v,$(ECO1)/bad/ungated_learn.v,$(ECO1)/bad/equivalence,$(ECO1_EQUIVALENCE_LIBS)) \
+	  > $(ECO1)/bad/equivalence.log 2>&1; then \
+	  echo "the equivalence passed a netlist whose learn gate ignores the bit"; exit 1; \
+	elif grep -q 'NOT EQUIVALENT\|exit 1)' $(ECO1)/bad/equivalence.log; then \
+	  grep -m 2 'Verdict\|FAIL' $(ECO1)/bad/equivalence.log; echo "the equivalence failed on the ungated learn request, as it must"; \
+	else tail -5 $(ECO1)/bad/equivalence.log; echo "the equivalence reached no verdict on the bad copy"; exit 1; fi
