@@ -20,6 +20,51 @@ of those parts that name a release 1.0 run hold for release 1.1 unchanged.
 The sign-off's DRC, LVS and equivalence checks cover part of each level, as
 the last section states. What remains open is listed there.
 
+Release 1.2: engineering change 1
+---------------------------------
+
+Release 1.2 adds the lookup bypass, ``CONTROL`` bit 2, to the release 1.1
+top by an engineering change on its routed database (Himachal-FC interface,
+Lookup bypass; plan, Engineering change 1: lookup bypass). While the bit is
+set, every lookup still has its result 11 cycles later, as a miss with its
+own default action and no learn. The bit resets to 0 with the core reset, so
+a chip that never writes it sees release 1.1's function. ``CONTROL`` keeps
+its reset value 0x0001.
+
+The change's views are built by ``make handoff`` into
+``build/handoff/himachal_fc_eco1/`` with the same file names and kinds as
+the top's views of release 1.1 (netlist, GDS, LEF, Liberty and SPEF at each
+corner, both SDCs, the per-bank flat slack and flat reports), and the
+partition's views are those of release 1.1. The LEF, pins, outline and port
+budgets do not change. The folder also holds ``himachal_fc_scan_chains.tsv``,
+the scan table of all 128 chains (clock, length, inversion, first and last
+flop), written from the changed netlist's stitch record.
+
+.. list-table:: What the change moves
+   :header-rows: 1
+
+   * - item
+     - release 1.1
+     - release 1.2
+     - run
+   * - cells of the top
+     - 51,195 logic cells
+     - six more (one scan flop, five gates), in place of 30 fillers
+     - ``top-eco1-signoff``
+   * - scan chain 98 (``clk``)
+     - 309 flops, inverting
+     - 310 flops, not inverting
+     - ``top-eco1-checks``
+   * - flat timing of both levels, worst setup at func SS and hold at FF
+     - +6.27 and +12.22 ps
+     - +6.27 and +12.31 ps
+     - ``top-eco1-flat``
+   * - the new paths' worst setup at func SS and hold at FF
+     -
+     - +16.0 ps (bypass flop to the learn queue) and +42.1 ps (the flop's
+       scan output into the next scan input)
+     - ``top-eco1-flat``
+
 Views
 -----
 
@@ -723,12 +768,12 @@ so a chain of odd length returns its input inverted. The figures come from
      - ``clk``
      - 371
      - yes
-   * - 96 to 126 but 106, 116 and 126
+   * - 96 to 126 but 106, 116 and 126, and in release 1.2 also 98
      - the top's own
      - ``clk``
      - 309
      - yes
-   * - 106, 116, 126
+   * - 106, 116, 126, and in release 1.2 also 98
      - the top's own
      - ``clk``
      - 310
@@ -739,7 +784,9 @@ so a chain of odd length returns its input inverted. The figures come from
      - 217
      - yes
 
-The chains hold 45,415 flops, none longer than the limit of 400. Every chain
+The chains hold 45,415 flops in release 1.1 and 45,416 in release 1.2
+(``top-eco1-checks``), none longer than the limit of 400. In release 1.2
+the bypass flop sits in chain 98 right after ``u_merge.merged_learn``. Every chain
 holds flops of one clock. Chain 127 is shifted by ``ring_clk`` and the others
 by ``clk``. The first stages of the three bridge synchronizers lie
 inside chains 97 and 127, and no chain ends on one.

@@ -87,3 +87,10 @@ bank-drc-1.0-s4,hfc_bank,DRC draw seed 4 on the rebuilt release 1.0 layout; 37 w
 bank-equiv-1.0,hfc_bank,equivalence of the rebuilt release 1.0 netlist with the RTL and the synthesized netlist (scan_en at 0; proved),,,,,,,,,,drc_draws.rst
 top-drc-1.0-s0,himachal_fc,DRC draw seed 0 (the release's draw) on the rebuilt release 1.0 layout; 407 of 2035 windows; 17 rules not judged,,,,,0,,,,,drc_draws.rst
 top-drc-1.0-s1,himachal_fc,DRC draw seed 1 on the rebuilt release 1.0 layout; 407 windows (169 new) and 576 of 2035 distinct; 16 rules not judged,,,,,0,,,,,drc_draws.rst
+top-eco1-a,himachal_fc_eco1,engineering change 1 on release 1.1's routed top (c90cd83): touched nets' wires destroyed before routing; 55 violations after the router's first pass; 88 nets rerouted by the frozen check's count and 72 of them outside the edit,,,,,0,,,,,himachal_fc_eco1.rst
+top-eco1-b,himachal_fc_eco1,engineering change 1 (4fe25b5): touched nets' wires kept; 50 violations after the first pass; 60 nets rerouted and 44 of them outside the edit; 6 cells added in place of 30 fillers,,,,,0,,,,,himachal_fc_eco1.rst
+top-eco1-frozen,himachal_fc_eco1,frozen check of top-eco1-b against release 1.1's DEF (049fde5): 21 of 21 items with 72 exceptions; cells added 6; removed 0; moved 0; resized 0; nets rerouted 60,,,,,,,,,,himachal_fc_eco1.rst
+top-eco1-timing,himachal_fc_eco1,sign-off slack; electrical; clocks; parasitics and corners of top-eco1-b (setup func SS; hold FF; release 1.1: +7.31 and +11.34 ps),6.9,,10.6,,,,,,,himachal_fc_eco1.rst
+top-eco1-flat,himachal_fc_eco1,flat timing of both levels with the changed top (setup func SS; hold FF); new cells' worst paths +16.0 ps setup at SS and +42.1 ps hold at FF,6.27,,12.31,,,,,,,himachal_fc_eco1_checks.rst
+top-eco1-checks,himachal_fc_eco1,own checks on the changed top: 128 chains shift on both clocks; reset; cells; pins; chains (chain 98 310 flops and not inverting); clock report; flat clock balance +0.6/-3.0 ps,,,,,,,67205,,,himachal_fc_eco1_checks.rst
+top-eco1-equivalence,himachal_fc_eco1,equivalence of the changed netlist with the resynthesized patched RTL register by register (scan_en at 0): all 9804 registers proved in under 10 s; against the RTL's reference with registers matched freely: no answer in 3600 s,,,,,,,,,,himachal_fc_eco1.rst

@@ -28,13 +28,30 @@ and the return chains, merge and engine at the east end. The full picture is
 | 1.1 | `90b10c8` | Release 1.1 | one clock trunk for both levels: the top's register trees hang from the trunk's column taps through trim buffers, balanced with the partitions' registers at SS and FF; the ECO and flat timing extract as sign-off does, with the kit's via resistance, and the ECO centres each lookup input between its setup and hold; the top's hand-off views take those parasitics |
 
 A release is named by its commit. Each was built by one `make signoff` and
-one `make handoff` from a clean checkout of that commit. The commits after
-`90b10c8` bring the records, this README and the integration notes to its
-run, redraw the routed picture, and change the wording of the hand-off
-manifest's SPEF lines; none changes the RTL, the constraints or a layout
-script.
+one `make handoff` from a clean checkout of that commit. Release 1.1's RTL,
+constraints and layout scripts are now frozen. The commits after `90b10c8`
+add engineering change 1, the lookup bypass of release 1.2, as patches and a
+script on release 1.1's routed database (`eco/`), with its own sign-off
+configuration, checks, records and hand-off; release 1.2 has not been built
+from a clean checkout yet.
 
 ## Status
+
+### Engineering change 1 (release 1.2, in progress)
+
+Engineering change 1 adds the lookup bypass (`CONTROL` bit 2; interface,
+Lookup bypass) to release 1.1 by a script on its routed, filled top
+(`eco/bypass.tcl`): one scan flop, its load cell and inverter, and gates on
+the merged hit, the merged learn request and bit 2 of the read data, placed
+in the fill they replace (plan, Engineering change 1: lookup bypass; run
+record Engineering change 1). The RTL and testbench changes are patches in
+`eco/` that make applies to a copy. Its figures below come from runs on the
+release 1.1 build of `90b10c8` with the change's scripts at the commits
+named; the release 1.2 run from a clean checkout is still to be made.
+
+ECO_STATUS_PLACEHOLDER
+
+### Release 1.1
 
 Release 1.1 is commit `90b10c8` (run record Release 1.1). It changes the
 top's clock distribution: one trunk now carries `clk` to the partitions'
@@ -135,6 +152,7 @@ The figures below come from the release run unless a row names another run.
 | `doc/` | the plan (specification, floorplan and clocking), the interface, the review table and the protocol models |
 | `runs/` | the run table, records of the runs that decided something, and layout pictures |
 | `handoff/` | the partition's pin order and port budgets, generated from the routed partition and checked by `make handoff` |
+| `eco/` | engineering change 1: the RTL and testbench patches, the script that edits the routed top, and its make rules and own checks |
 
 ## Building
 
@@ -148,21 +166,26 @@ result and is never committed.
 | command | result |
 |---|---|
 | `make place-bank`, `make place-top` | both levels through placement |
-| `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off, flat timing, the flat clock balance and the own checks |
+| `make signoff` | both levels of release 1.1 from a clean checkout to GDS, each level's whole sign-off, flat timing, the flat clock balance and the own checks, then engineering change 1 on that top with its whole sign-off and own checks |
 | `make signoff-bank` | the partition from a clean checkout to GDS, views and its whole sign-off |
-| `make handoff` | the hand-off views of both levels in `build/handoff` with a checksum list; fails where the rebuilt pin order or port budgets differ from `handoff/`, or where the top's delivered SDCs lack a boundary constraint that the integration notes list beside the views |
+| `make handoff` | the hand-off views of both levels in `build/handoff`, and of the changed top in `build/handoff/himachal_fc_eco1` with its scan table, with a checksum list; fails where the rebuilt pin order or port budgets differ from `handoff/`, or where the top's delivered SDCs lack a boundary constraint that the integration notes list beside the views |
 | `make view-context` | after `make handoff`: the worst slack of each of the top's port groups, both modes at SS, TT and FF, flat, on the top's netlist and through its Liberty view, in `build/view_context/view_context.tsv` |
 | `make flat-timing` | flat timing of both levels, both modes at SS and FF, and the per-bank slack table |
 | `make flat-clock` | flat timing of both levels' clock at SS and FF: the top's registers within 10 ps of the partitions' registers, the port registers within 30 ps of their mean, the reference register of the port budgets with the clock node that it shares with the port registers, and the common-path credit on the worst port and bank paths |
 | `make check-top-clock` | the top's clock report at SS, TT and FF, with every port register within 30 ps of their mean |
 | `make top-checks` | the top's own checks: scan shift and reset runs of both netlists, cells, pins and chains |
+| `make signoff-eco1` | engineering change 1 on release 1.1's routed top: the patched copy, its synthesis, the edit, fill, GDS and the change's whole sign-off |
+| `make eco1-checks`, `make flat-timing-eco1`, `make flat-clock-eco1`, `make equivalence-eco1`, `make check-eco1-exceptions` | the change's own checks: the top's checks on the changed layout, flat timing with the new cells' paths, the flat clock balance, the equivalence of the changed netlist with the resynthesized patched RTL, and the frozen exceptions held to the change record |
 | `make ci-flow equivalence-bank early check-floorplan` | the partition through global placement, its equivalence proof, early sign-off of both levels, and the floorplan check |
 | `make tb-sim` | every testbench run in Verilator |
 | `make model` | both protocol models (needs Debian's `rumur`; not part of CI) |
 | `bash .ci/run` | the continuous-integration test command |
 
 The test command is `bash .ci/run`. It runs `signoff run --only
-lock,design,bench,coverage` and the mutant check at both levels, the partition's flow
+lock,design,bench,coverage` at both levels of release 1.1 and on the
+change's patched copy (`himachal_fc_eco1`), the mutant check of the
+partition and of the patched top (the frozen top's RTL and testbench are
+locked, so its own mutant run is left to its whole sign-off), the partition's flow
 through global placement with its equivalence proof, `signoff run --early`
 on both levels and the floorplan check, and ends with a line of passed and
 failed steps.
