@@ -49,7 +49,26 @@ record Engineering change 1). The RTL and testbench changes are patches in
 release 1.1 build of `90b10c8` with the change's scripts at the commits
 named; the release 1.2 run from a clean checkout is still to be made.
 
-ECO_STATUS_PLACEHOLDER
+- The change's whole sign-off on the release 1.1 build is running; its
+  partial runs give frozen 21 of 21 items (6 cells added, none removed or
+  moved, 60 nets rerouted as the change record lists, 44 of them by the
+  router beside the new wires), rtl passed against the patched RTL, bench
+  and gate-level runs passed, and slack, electrical and clocks passed.
+- Open, a fault of the sign-off command (`signoff/pending`, `tool:`): equiv
+  leaves two hash registers undecided at its fixed bound of 50,000
+  conflicts. The project's register-by-register equivalence of the changed
+  netlist with the resynthesized patched RTL (`make equivalence-eco1`)
+  proves all 9,804 registers and stands in.
+- Open (`signoff/pending`): the change's slack goals. Sign-off reads the
+  lookup inputs at +6.92 ps of setup at SS and +10.65 ps of hold at FF,
+  against release 1.1's +7.31 and +11.34 ps on the same untouched paths,
+  because the port budgets' reference register moved. Flat timing of both
+  levels reads +6.27 ps of setup and +12.31 ps of hold at FF (release 1.1:
+  +6.27 and +12.22 ps).
+- Own checks on the changed top pass: chain 98 has 310 flops and no longer
+  inverts, all 128 chains shift on both clocks, the reset run, cells, pins,
+  chains, the clock report and the flat clock balance. The new cells' worst
+  paths meet with +16.0 ps of setup at SS and +42.1 ps of hold at FF.
 
 ### Release 1.1
 
