@@ -876,3 +876,25 @@ Open items
        not a proof, and the partition's 12 ``scan_out`` bits were not
        compared
      - ``bank-equiv-1.0``, ``bank-release-1.1``, ``top-release-1.1``
+   * - equivalence of the changed top (release 1.2)
+     - sign-off's equiv leaves ``u_hash_stage.hashed_a[4]`` and
+       ``hashed_b[5]`` undecided; the project's register-by-register
+       comparison of the changed netlist with the resynthesized patched RTL
+       proves all 9,804 registers
+     - the sign-off command stops its proof at 50,000 conflicts, and these
+       two XOR trees were grouped differently by synthesis of the patched
+       RTL
+     - ``top-eco1-signoff``, ``top-eco1-equivalence``
+   * - sign-off slack of the changed top (release 1.2)
+     - +6.92 ps of setup at func SS and +10.65 ps of hold at FF on the
+       lookup inputs, against release 1.1's +7.31 and +11.34 ps
+     - the paths are not changed; the register from which the port budgets
+       count moved with the added flop and the rerouted clock leaf. Flat
+       timing of both levels reads +6.27 and +12.31 ps (release 1.1: +6.27
+       and +12.22 ps)
+     - ``top-eco1-timing``, ``top-eco1-flat``
+   * - views of the changed top (release 1.2)
+     - not timed against flat timing
+     - ``make view-context`` was not run on the changed top's views; its
+       outputs and lookup inputs are release 1.1's paths
+     - none
