@@ -235,7 +235,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        end
      endtask
  
-@@ -3713,6 +3740,463 @@
+@@ -3713,6 +3740,586 @@
        sweep(background);
      endtask
  
@@ -288,6 +288,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      bypass_ring_reset();
 +      bypass_core_reset();
 +      bypass_seed();
++      bypass_refusals();
 +    endtask
 +
 +    task automatic run_bypass_case(input string name);
@@ -302,6 +303,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +        "bypass_ring_reset": bypass_ring_reset();
 +        "bypass_core_reset": bypass_core_reset();
 +        "bypass_seed": bypass_seed();
++        "bypass_refusals": bypass_refusals();
 +        default: fail($sformatf("unknown test %s", name));
 +      endcase
 +    endtask
@@ -696,17 +698,139 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
++    // learned inserts into a flooded table B bank
++
++    function automatic key_t refusal_key(input int bank_a, input int bank_b);
++      key_t key;
++      hash_pair_t pair;
++      do begin
++        key = u_model.aim(random_key(), {2'(bank_a), 8'($urandom)}, {2'(bank_b - 4), 8'($urandom)}, 1'b1, 1'b1);
++        pair = u_model.hash(key);
++      end while (reserved[0][pair[9:0]] || reserved[1][pair[19:10]]);
++      return key;
++    endfunction
++
++    // one learned miss for each learned slot, taken while the bank has a
++    // lookup every cycle, and the flood held for the given cycles after
++    task automatic flood_learned_slots(input int cycles, ref key_t targets [$]);
++      key_t flooded [$];
++      key_t none [$];
++      for (int i = 0; i < 16; i++) begin
++        flooded.push_back(refusal_key(REFUSAL_FLOOD_A, FLOOD_B_BANK));
++      end
++      for (int i = 0; i < LEARN_SLOTS; i++) begin
++        targets.push_back(refusal_key(REFUSAL_TARGET_A, FLOOD_B_BANK));
++      end
++      set_mix(flooded, 0, 1, flooded, 0);
++      wait_cycles(8);
++      foreach (targets[i]) begin
++        lookup_once(targets[i], 1);
++      end
++      wait_cycles(cycles);
++      set_mix(none, 0, 1, none, 0);
++      wait_cycles(LATENCY + 1);
++    endtask
++
++    // a ring install for the flooded bank, the flood held for the given
++    // cycles after the command's last word
++    task automatic flood_install(input int cycles, input key_t key, output int result);
++      key_t flooded [$];
++      key_t none [$];
++      for (int i = 0; i < 16; i++) begin
++        flooded.push_back(refusal_key(REFUSAL_FLOOD_A, FLOOD_B_BANK));
++      end
++      set_mix(flooded, 0, 1, flooded, 0);
++      wait_cycles(8);
++      command_finished = 0;
++      fork
++        begin
++          install(key, ACTION_INSTALL, result);
++          command_finished = 1;
++        end
++      join_none
++      wait (ring_in_valid === 1'b1);
++      wait (ring_in_valid === 1'b0);
++      wait_cycles(cycles);
++      set_mix(none, 0, 1, none, 0);
++      while (!command_finished) begin
++        wait_cycles(1);
++      end
++    endtask
++
++    // refused reads counted to 16 in every slot
++    task automatic bypass_refusals();
++      key_t kept [$];
++      key_t dropped [$];
++      word_t refused;
++      word_t inserts;
++      word_t occupancy;
++      key_t installed;
++      key_t refused_key;
++      int result;
++      case_begin("bypass_refusals");
++      set_mix(background, 0, 1, background, 0);
++
++      // fewer than 16 refusals each
++      read_reg(REG_REFUSED, refused);
++      read_reg(REG_INSERTS, inserts);
++      read_reg(REG_OCCUPANCY, occupancy);
++      flood_learned_slots(REFUSAL_SHORT_CYCLES, kept);
++      wait_idle();
++      expect_delta(REG_REFUSED, refused, 0, "REFUSED after a flood shorter than 16 refused reads");
++      expect_delta(REG_INSERTS, inserts, kept.size(), "INSERTS after a flood shorter than 16 refused reads");
++      expect_delta(REG_OCCUPANCY, occupancy, kept.size(), "OCCUPANCY after a flood shorter than 16 refused reads");
++      sweep(kept);
++      foreach (kept[i]) begin
++        check_present(kept[i], default_action(kept[i]), "flow learned across a flood shorter than 16 refused reads");
++      end
++
++      // more than 16 each
++      read_reg(REG_REFUSED, refused);
++      read_reg(REG_INSERTS, inserts);
++      read_reg(REG_OCCUPANCY, occupancy);
++      flood_learned_slots(REFUSAL_LONG_CYCLES, dropped);
++      wait_idle();
++      expect_delta(REG_REFUSED, refused, dropped.size(), "REFUSED after a flood longer than 16 refused reads");
++      expect_delta(REG_INSERTS, inserts, 0, "INSERTS after a flood longer than 16 refused reads");
++      expect_delta(REG_OCCUPANCY, occupancy, 0, "OCCUPANCY after a flood longer than 16 refused reads");
++      set_mix(background, 0, 1, background, 0);
++      settle();
++      foreach (dropped[i]) begin
++        check_absent(dropped[i], "flow learned across a flood longer than 16 refused reads");
++      end
++
++      // ring installs
++      installed = refusal_key(REFUSAL_TARGET_A, FLOOD_B_BANK);
++      refused_key = refusal_key(REFUSAL_TARGET_A, FLOOD_B_BANK);
++      read_reg(REG_REFUSED, refused);
++      flood_install(RING_SHORT_CYCLES, installed, result);
++      if (result != STATUS_WRITTEN) begin
++        fail($sformatf("INSTALL across a flood shorter than 16 refused reads answered %0d", result));
++      end
++      flood_install(RING_LONG_CYCLES, refused_key, result);
++      if (result != STATUS_REFUSED) begin
++        fail($sformatf("INSTALL across a flood longer than 16 refused reads answered %0d", result));
++      end
++      expect_delta(REG_REFUSED, refused, 1, "REFUSED after two ring installs across floods");
++      set_mix(background, 0, 1, background, 0);
++      settle();
++      check_present(installed, ACTION_INSTALL, "flow installed across a flood shorter than 16 refused reads");
++      check_absent(refused_key, "flow installed across a flood longer than 16 refused reads");
++      case_end();
++    endtask
++
    endclass
  
    scenario scenarios = new;
-@@ -3733,6 +4217,10 @@
+@@ -3733,6 +4340,11 @@
        "second_review": scenarios.run_second_review();
        "workload": scenarios.run_workload();
        "parity": scenarios.run_parity();
 +      "bypass": scenarios.run_bypass();
 +      "bypass_resets": scenarios.run_bypass_resets();
 +      "bypass_control", "bypass_steady", "bypass_hit_bits", "bypass_commands", "bypass_switch", "bypass_clear",
-+      "bypass_ring_reset", "bypass_core_reset", "bypass_seed": scenarios.run_bypass_case(test_name);
++      "bypass_ring_reset", "bypass_core_reset", "bypass_seed", "bypass_refusals":
++        scenarios.run_bypass_case(test_name);
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      scenarios.wait_results();
@@ -725,7 +849,7 @@ diff -ruN a/tb/tb.mk b/tb/tb.mk
 diff -ruN a/tests/cases/hfc_bypass_cases.svh b/tests/cases/hfc_bypass_cases.svh
 --- a/tests/cases/hfc_bypass_cases.svh
 +++ b/tests/cases/hfc_bypass_cases.svh
-@@ -0,0 +1,20 @@
+@@ -0,0 +1,29 @@
 +// bypass buckets, each in a bitmap word of its own; with the anchors full
 +// their keys land in table A
 +localparam logic [9:0] BYPASS_HIT_A = {2'd3, 8'h2A};
@@ -746,6 +870,15 @@ diff -ruN a/tests/cases/hfc_bypass_cases.svh b/tests/cases/hfc_bypass_cases.svh
 +// writes under traffic
 +localparam int BYPASS_SWITCHES = 3;
 +localparam int BYPASS_SWITCH_GAP = 36;
++
++// learned inserts and ring installs held by a flooded table B bank; the
++// short floods end after about 12 refused reads, the long ones after 16
++localparam int REFUSAL_FLOOD_A = 1;
++localparam int REFUSAL_TARGET_A = 3;
++localparam int REFUSAL_SHORT_CYCLES = 120;
++localparam int REFUSAL_LONG_CYCLES = 240;
++localparam int RING_SHORT_CYCLES = 112;
++localparam int RING_LONG_CYCLES = 200;
 diff -ruN a/tests/cases/hfc_ring_cases.svh b/tests/cases/hfc_ring_cases.svh
 --- a/tests/cases/hfc_ring_cases.svh
 +++ b/tests/cases/hfc_ring_cases.svh
