@@ -235,7 +235,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        end
      endtask
  
-@@ -3713,6 +3740,586 @@
+@@ -3713,6 +3740,614 @@
        sweep(background);
      endtask
  
@@ -289,6 +289,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      bypass_core_reset();
 +      bypass_seed();
 +      bypass_refusals();
++      bypass_learned_parity();
 +    endtask
 +
 +    task automatic run_bypass_case(input string name);
@@ -304,6 +305,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +        "bypass_core_reset": bypass_core_reset();
 +        "bypass_seed": bypass_seed();
 +        "bypass_refusals": bypass_refusals();
++        "bypass_learned_parity": bypass_learned_parity();
 +        default: fail($sformatf("unknown test %s", name));
 +      endcase
 +    endtask
@@ -819,17 +821,43 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      case_end();
 +    endtask
 +
++    // the slots take a burst of learned misses one each, in order; a default
++    // action gives every entry the same parity, so the one key learned with
++    // another action is moved through the slots
++    task automatic bypass_learned_parity();
++      key_t burst [$];
++      word_t parity;
++      case_begin("bypass_learned_parity");
++      read_reg(REG_PARITY_ERRORS, parity);
++      for (int slot = 0; slot < LEARN_SLOTS; slot++) begin
++        burst.delete();
++        free_keys(LEARN_SLOTS + 1, burst);
++        foreach (burst[i]) begin
++          lookup_once(burst[i], 1, default_action(burst[i]) ^ 20'(i == slot), 1);
++        end
++        wait_results();
++        wait_idle();
++        sweep(burst);
++        foreach (burst[i]) begin
++          check_present(burst[i], default_action(burst[i]) ^ 20'(i == slot), "flow learned in a burst");
++        end
++      end
++      expect_delta(REG_PARITY_ERRORS, parity, 0, "PARITY_ERRORS after bursts of learned misses");
++      settle();
++      case_end();
++    endtask
++
    endclass
  
    scenario scenarios = new;
-@@ -3733,6 +4340,11 @@
+@@ -3733,6 +4368,11 @@
        "second_review": scenarios.run_second_review();
        "workload": scenarios.run_workload();
        "parity": scenarios.run_parity();
 +      "bypass": scenarios.run_bypass();
 +      "bypass_resets": scenarios.run_bypass_resets();
 +      "bypass_control", "bypass_steady", "bypass_hit_bits", "bypass_commands", "bypass_switch", "bypass_clear",
-+      "bypass_ring_reset", "bypass_core_reset", "bypass_seed", "bypass_refusals":
++      "bypass_ring_reset", "bypass_core_reset", "bypass_seed", "bypass_refusals", "bypass_learned_parity":
 +        scenarios.run_bypass_case(test_name);
        default: fail($sformatf("unknown test %s", test_name));
      endcase
