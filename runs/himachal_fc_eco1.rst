@@ -105,3 +105,72 @@ listed on the pending list as a fault of the command, and the project's own
 equivalence of the changed netlist with the patched RTL stands in for it.
 ``rtl`` against the patched RTL passed (850 s), with 20 hash points resting
 on random runs, as in release 1.1.
+
+Testbench
+---------
+
+The testbench patch gives the reference model ``CONTROL`` bit 2 (cleared by
+the core reset alone, kept through a ring reset and a seed clear, read back
+in ``CONTROL``). Around a ``CONTROL`` write the checker takes a result as
+normal or bypassed only between the write's header on ``ring_in`` and the
+DONE header on ``ring_out``. Each result must be wholly one or the other, the
+switch must come once and in order, and a learn of a present key always
+fails. Outside that window every result is checked exactly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - ``bypass``
+     - ``bypass_control`` (read-back with bits 0 and 1), ``bypass_steady``
+       (hits and learned misses, no learn, counters unchanged),
+       ``bypass_hit_bits`` (bitmap of a slot hit only while bypassed),
+       ``bypass_commands`` (installs, deletes, a rewrite and a broken-parity
+       entry under bypass, then the contents found), ``bypass_switch`` (three
+       set and clear pairs with a lookup every cycle), ``bypass_clear`` (the
+       first lookups after the bit is cleared)
+   * - ``bypass_resets``
+     - ``bypass_ring_reset`` (a ring access and a lookup in the first cycle
+       after the ring reset ends), ``bypass_core_reset`` (the bit cleared, the
+       first lookup after the walk a normal learned miss), ``bypass_seed``
+       (``lookup_ready`` low for the walk, results bypassed after it, the bit
+       kept), ``bypass_refusals`` and ``bypass_learned_parity`` (below)
+
+Every existing run passes on the patched copy with the bit clear, and the
+workload run gives release 1.1's figures there (latency 11, rate 100%,
+insert interval 28.8 cycles, occupancy 90.0%, 43,628 cycles). The bypass
+runs fail every case on the release 1.1 RTL, for example ``637 hits while
+the bypass was set`` and ``INSERTS under the bypass moved by 32, expected
+0``.
+
+The first mutant run of the patched design caught 27 of 30 mutants and 18 of
+20 control mutants. Two survivors were outside the bypass and got cases of
+their own:
+
+- 112, a refusal counter bit of operation slot 1 stuck at 1, drops an
+  operation after about 8 refused reads instead of 16. ``bypass_refusals``
+  floods one table B bank long enough for about 12 refusals and then for
+  more than 16, with learned misses in every slot and a ring install, and
+  requires completion and drop at the register and status level
+  (``REFUSED after a flood shorter than 16 refused reads moved by 1,
+  expected 0`` on the mutant).
+- 91, slot 4's entry parity loaded at the wrong time, survived because every
+  learned entry with a default action has the same parity.
+  ``bypass_learned_parity`` learns one key of the other parity in each slot
+  (``result_error 1 for key 27a7ed11...`` on the mutant).
+
+With them the mutant check catches 27 of 30 and 20 of 20 control mutants.
+The survivors 8, 18 and 21 are the frozen top's 8, 17 and 20 (run record Top
+closure).
+
+Noticed
+-------
+
+In Verilator 5.046 a named event that was triggered before a process starts
+to wait on it wakes that process at once. The locked ``ring_reset_out`` run
+waits on the ring agent's ``response_started`` event, and a probe showed its
+three waits waking with ``ring_out_valid`` low, three ring cycles after the
+previous response. Its trials of a ring reset just after a response header
+leaves therefore reset before the response. The run is locked and was left
+as it is; the bypass runs wait on the response edge instead.
