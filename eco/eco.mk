@@ -166,3 +166,9 @@ equivalence-eco1-fails: $(ECO1)/final.odb $(ECO1)/synth.v
 	elif grep -q 'NOT EQUIVALENT\|exit 1)' $(ECO1)/bad/equivalence.log; then \
 	  grep -m 2 'Verdict\|FAIL' $(ECO1)/bad/equivalence.log; echo "the equivalence failed on the ungated learn request, as it must"; \
 	else tail -5 $(ECO1)/bad/equivalence.log; echo "the equivalence reached no verdict on the bad copy"; exit 1; fi
+
+# after make handoff: the changed top's port groups timed flat, on its
+# netlist and through its Liberty view, as view-context does for release 1.1
+.PHONY: view-context-eco1
+view-context-eco1: handoff-eco1
+	$(MAKE) view-context HANDOFF_TOP=$(HANDOFF_ECO1) VIEW_CONTEXT=$(BUILD)/view_context_eco1
