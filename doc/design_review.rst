@@ -315,7 +315,7 @@ are named by their ``+test`` value and layout runs as in the run table.
        path, with an inverter and the flop's load cell. The RTL patch is
        written the same way, and equivalence with the patched RTL proves the
        edit.
-     - the change's sign-off (``top-eco1-signoff``): ``frozen`` with
+     - the change's sign-off (``top-eco1-clean-a``): ``frozen`` with
        ``cells_added`` 6 against the planned six and ``nets_rerouted`` 60
        against the change record; ``rtl`` against the patched RTL; ``equiv``
        against the resynthesized patched RTL, with two hash registers left
@@ -335,7 +335,7 @@ are named by their ``+test`` value and layout runs as in the run table.
      - bench case ``bypass_seed`` in run ``bypass_resets`` (a lookup every
        cycle, ``lookup_ready`` low for the walk, results resume as bypassed
        misses with their default actions, ``CONTROL`` still 0x0005), on the
-       RTL and on the changed netlist (``top-eco1-signoff``, bench and
+       RTL and on the changed netlist (``top-eco1-clean-a``, bench and
        gatesim)
    * - E3
      - The final database is filled, so placing any new cell removes
@@ -350,7 +350,7 @@ are named by their ``+test`` value and layout runs as in the run table.
        from the DEFs, and the frozen exceptions are generated from them and
        the change record, each group with its reason (44 nets rerouted by
        the router beside the 16 of the edit).
-     - ``frozen`` in ``top-eco1-signoff``: ``cells_moved`` 0,
+     - ``frozen`` in ``top-eco1-clean-a``: ``cells_moved`` 0,
        ``cells_removed`` 0 (the check counts no filler), placement kept;
        ``make check-eco1-exceptions`` and its failing copy
    * - E4

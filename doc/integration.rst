@@ -50,7 +50,7 @@ flop), written from the changed netlist's stitch record.
    * - cells of the top
      - 51,195 logic cells
      - six more (one scan flop, five gates), in place of 30 fillers
-     - ``top-eco1-signoff``
+     - ``top-eco1-clean-a``
    * - scan chain 98 (``clk``)
      - 309 flops, inverting
      - 310 flops, not inverting
@@ -884,7 +884,7 @@ Open items
      - the sign-off command stops its proof at 50,000 conflicts, and these
        two XOR trees were grouped differently by synthesis of the patched
        RTL
-     - ``top-eco1-signoff``, ``top-eco1-equivalence``
+     - ``top-eco1-clean-a``, ``top-eco1-equivalence``
    * - sign-off slack of the changed top (release 1.2)
      - +6.92 ps of setup at func SS and +10.65 ps of hold at FF on the
        lookup inputs, against release 1.1's +7.31 and +11.34 ps

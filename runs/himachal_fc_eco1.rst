@@ -174,3 +174,64 @@ three waits waking with ``ring_out_valid`` low, three ring cycles after the
 previous response. Its trials of a ring reset just after a response header
 leaves therefore reset before the response. The run is locked and was left
 as it is; the bypass runs wait on the response edge instead.
+
+Whole sign-off from a clean clone
+---------------------------------
+
+Run ``top-eco1-clean-a`` rebuilt both levels of release 1.1 and the change
+from a clean clone of ``d300b6c`` with an empty build folder and the locked
+limits beside it, on a new machine: ``make -j2`` of the change's GDS,
+netlist, patched copy and frozen exceptions took 14.5 minutes (12:34 to
+12:49 UTC), and the change's whole sign-off with ``--record`` 44 minutes
+(DRC 2,648 s of it), with signoff 1.6d. The layouts of release 1.1 were not
+signed off in this run, so the bank's sign-off had not judged its GDS::
+
+  FAIL  levels       0 of 1 items passed
+          fail hfc_bank: no run of its own has judged this GDS
+  OPEN  equiv        5 of 6 items passed
+          error registers : 2 of 9804 registers' next states are undecided:
+                u_hash_stage.hashed_a[4], u_hash_stage.hashed_b[5]
+  OPEN  goals        11 of 13 items passed
+          fail setup_slack_ns : 0.006922 (at least 0.00731)
+          fail hold_slack_ns : 0.010648 (at least 0.011337)
+  SIGNOFF FAIL himachal_fc_eco1 (not signed off): 27 passed; failed: levels;
+          open: equiv, goals; not applicable: antenna, rebuilt, faults, record
+
+``make signoff`` signs off the partition before the change, which the
+``levels`` item needs; that order is not shown by this run. Every other
+check passed, among them:
+
+- ``frozen`` 21 of 21 items, with ``cells_added`` 6, ``cells_removed`` 0,
+  ``cells_moved`` 0, ``cells_resized`` 0 and ``nets_rerouted`` 60, as in the
+  runs on the release 1.1 build: the rebuilt layout gave the same edit.
+- ``bench`` 16 of 16 and ``gatesim`` 24 of 24 with the final testbench
+  patch; workload figures as release 1.1 (latency 11 from every bank, rate
+  100%, insert interval 28.8 cycles, occupancy 90%, 43,628 cycles).
+- ``mutants`` 27 of 30 and 20 of 20 control mutants, survivors 8, 18 and 21;
+  ``coverage`` 97.9% of lines and 97.7% of branches.
+- ``drc``: no marker in a judged rule on 407 of the die's 2,035 windows;
+  429,666 markers in 17 rules that stock blocks break too are not judged.
+- ``lvs``: 0 shorts, 0 of 72,744 nets open, 464 port labels; the kit has no
+  LVS deck, so metal and vias were traced to the cells' pins, and the
+  partitions to their pins.
+- ``ir``: static drop 0.98% (6.89 mV) on VDD and 0.84% (5.9 mV) on VSS.
+- ``electrical``, ``clocks`` (insertion 552.4 ps, skew 21.2 ps, clock slew
+  27.2 ps at SS), ``slack`` (func SS +6.92 ps setup, FF +10.65 ps hold;
+  shift SS +508.8 ps), port skew 5.5 ps.
+- ``power``: 38.4 mW at TT on the workload, of it 6.42 mW in the clock
+  network and 0.0 mW in the partitions (below).
+
+The equiv item, tried again with signoff 1.6d, leaves the same two
+registers undecided, and the slack goals read the same figures as on the
+release 1.1 build: both stay on the pending list.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Signoff 1.6d counts a hardened partition's power only from its Liberty view
+and ``power.macro_mw`` (its note: 'the power of hfc_bank is only what
+Liberty and power.macro_mw state'), and the partition's views carry no
+power, so the top's figure now holds the top's own cells alone. Release 1.1
+recorded 194.2 mW with the partitions under an earlier version. With 1.6d
+the release 1.1 top reads the figure of run ``top-record-1.2a`` below, and
+the changed top 38.40 mW: the six cells add no power that the figure shows.

@@ -45,15 +45,24 @@ Lookup bypass) to release 1.1 by a script on its routed, filled top
 the merged hit, the merged learn request and bit 2 of the read data, placed
 in the fill they replace (plan, Engineering change 1: lookup bypass; run
 record Engineering change 1). The RTL and testbench changes are patches in
-`eco/` that make applies to a copy. Its figures below come from runs on the
-release 1.1 build of `90b10c8` with the change's scripts at the commits
-named; the release 1.2 run from a clean checkout is still to be made.
+`eco/` that make applies to a copy. Its sign-off figures below come from
+run `top-eco1-clean-a` (commit `d300b6c`), and its flat timing and own
+checks from runs on the release 1.1 build of `90b10c8` with the change's
+scripts at the commits named. The release 1.2 run, one `make signoff` and
+one `make handoff` from a clean checkout, is still to be made, and the
+changed top's views have not yet been timed against its netlist (`make
+view-context-eco1`).
 
-- The change's whole sign-off on the release 1.1 build is running; its
-  partial runs give frozen 21 of 21 items (6 cells added, none removed or
-  moved, 60 nets rerouted as the change record lists, 44 of them by the
-  router beside the new wires), rtl passed against the patched RTL, bench
-  and gate-level runs passed, and slack, electrical and clocks passed.
+- The change's whole sign-off, run `top-eco1-clean-a` on a clean clone of
+  `d300b6c` that rebuilt release 1.1 and the change from an empty build
+  folder (run record Engineering change 1, Whole sign-off from a clean
+  clone): 27 checks passed, equiv and the slack goals open (below), and
+  `levels` failed only because that run did not sign off the partition
+  first, as `make signoff` does. Frozen 21 of 21 items: 6 cells added, none
+  removed, moved or resized, 60 nets rerouted as the change record lists,
+  44 of them by the router beside the new wires. Bench and gate-level runs
+  (24 of 24) give release 1.1's workload figures; mutants 27 of 30 and 20
+  of 20 control; DRC, LVS, static drop (0.98%), electrical and clocks pass.
 - Open, a fault of the sign-off command (`signoff/pending`, `tool:`): equiv
   leaves two hash registers undecided at its fixed bound of 50,000
   conflicts. The project's register-by-register equivalence of the changed
@@ -207,4 +216,6 @@ partition and of the patched top (the frozen top's RTL and testbench are
 locked, so its own mutant run is left to its whole sign-off), the partition's flow
 through global placement with its equivalence proof, `signoff run --early`
 on both levels and the floorplan check, and ends with a line of passed and
-failed steps.
+failed steps. On a clean clone of `d300b6c` with an empty home folder its 11
+steps passed in 15 minutes, on a machine that was building layouts beside it;
+the patched top's mutant run took 8 of them.
