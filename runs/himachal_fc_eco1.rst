@@ -230,8 +230,45 @@ Power before and after
 
 Signoff 1.6d counts a hardened partition's power only from its Liberty view
 and ``power.macro_mw`` (its note: 'the power of hfc_bank is only what
-Liberty and power.macro_mw state'), and the partition's views carry no
-power, so the top's figure now holds the top's own cells alone. Release 1.1
-recorded 194.2 mW with the partitions under an earlier version. With 1.6d
-the release 1.1 top reads the figure of run ``top-record-1.2a`` below, and
-the changed top 38.40 mW: the six cells add no power that the figure shows.
+Liberty and power.macro_mw state, if anything'), and the partition's views
+carry no power, so the top's figure now holds the top's own cells alone.
+Release 1.1's sign-off read 193.6 mW with the partitions counted. Run
+``top-record-1.2a`` (``--only bench,size,placement,exceptions,slack,power,record
+--record`` on the same clean clone's release 1.1 top) reads the frozen top
+with 1.6d:
+
+.. list-table:: Power at TT on the workload, signoff 1.6d
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 top (``top-record-1.2a``)
+     - changed top (``top-eco1-clean-a``)
+   * - total
+     - 38.400 mW
+     - 38.403 mW
+   * - clock network
+     - 6.418 mW
+     - 6.419 mW
+   * - leakage
+     - 0.038 mW
+     - 0.038 mW
+   * - partitions
+     - 0.0 mW
+     - 0.0 mW
+
+The six cells add 0.003 mW with the bit clear, as in the workload run.
+The same run gives the frozen top +7.31 ps of setup at func SS and +11.34
+ps of hold at FF, release 1.1's figures, so the rebuilt top's sign-off slack
+equals the release's.
+
+Recorded figures
+~~~~~~~~~~~~~~~~
+
+``runs/signoff.csv`` now holds the change's 18 figures from
+``top-eco1-clean-a`` and the frozen levels' figures from ``top-record-1.2a``
+and ``bank-record-1.2a`` on the same clone, all with signoff 1.6d. The
+``--only`` runs renew only the figures of the checks they ran: the top's
+``wire_length_um`` and ``timed_endpoints`` rows come from the routing and
+constrained checks, which those runs left out, and stay from the earlier
+record (1,425,970 um against release 1.1's 1,401,485 um, within the record
+check's 2%).

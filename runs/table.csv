@@ -95,3 +95,5 @@ top-eco1-flat,himachal_fc_eco1,flat timing of both levels with the changed top (
 top-eco1-checks,himachal_fc_eco1,own checks on the changed top: 128 chains shift on both clocks; reset; cells; pins; chains (chain 98 310 flops and not inverting); clock report; flat clock balance +0.6/-3.0 ps,,,,,,,67205,,,himachal_fc_eco1_checks.rst
 top-eco1-equivalence,himachal_fc_eco1,equivalence of the changed netlist with the resynthesized patched RTL register by register (scan_en at 0): all 9804 registers proved in under 10 s; against the RTL's reference with registers matched freely: no answer in 3600 s,,,,,,,,,,himachal_fc_eco1.rst
 top-eco1-clean-a,himachal_fc_eco1,whole sign-off of the change in a clean clone of d300b6c that rebuilt release 1.1 and the change from an empty build folder (signoff 1.6d; 27 passed; levels failed without the partition's own run; equiv and slack goals open; frozen cells added 6; removed 0; moved 0; resized 0; nets rerouted 60; power 38.40 mW without the partitions),6.9,,10.6,,0,9676,67205,,,himachal_fc_eco1.rst
+top-record-1.2a,himachal_fc,bench; size; placement; exceptions; slack; power and record --record on the release 1.1 top rebuilt in the clean clone of d300b6c (signoff 1.6d; setup func SS; hold FF; power 38.40 mW without the partitions),7.31,,11.34,,,9675,,,,himachal_fc_eco1.rst
+bank-record-1.2a,hfc_bank,bench; size; placement; exceptions; slack; power and record --record on the partition rebuilt in the clean clone of d300b6c (signoff 1.6d): its 15 figures equal the earlier record,,,,,,,,,,himachal_fc_eco1.rst

@@ -63,6 +63,12 @@ view-context-eco1`).
   44 of them by the router beside the new wires. Bench and gate-level runs
   (24 of 24) give release 1.1's workload figures; mutants 27 of 30 and 20
   of 20 control; DRC, LVS, static drop (0.98%), electrical and clocks pass.
+- `runs/signoff.csv`, which the record check compares, holds the figures
+  of the clean clone's rebuilt levels and change with signoff 1.6d (runs
+  `bank-record-1.2a`, `top-record-1.2a`, `top-eco1-clean-a`). That version
+  counts no power inside a hardened partition, so the top reads 38.40 mW
+  before the change and 38.40 mW after it, where release 1.1's sign-off read
+  193.6 mW with the partitions counted.
 - Open, a fault of the sign-off command (`signoff/pending`, `tool:`): equiv
   leaves two hash registers undecided at its fixed bound of 50,000
   conflicts. The project's register-by-register equivalence of the changed
