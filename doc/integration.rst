@@ -59,6 +59,11 @@ flop), written from the changed netlist's stitch record.
      - +6.27 and +12.22 ps
      - +6.27 and +12.31 ps
      - ``top-eco1-flat``
+   * - power at TT on the workload, the top's own cells (the partitions
+       add 19.4 mW each)
+     - 38.400 mW
+     - 38.403 mW
+     - ``top-record-1.2a``, ``top-eco1-clean-a``
    * - the new paths' worst setup at func SS and hold at FF
      -
      - +16.0 ps (bypass flop to the learn queue) and +42.1 ps (the flop's
