@@ -272,3 +272,14 @@ and ``bank-record-1.2a`` on the same clone, all with signoff 1.6d. The
 constrained checks, which those runs left out, and stay from the earlier
 record (1,425,970 um against release 1.1's 1,401,485 um, within the record
 check's 2%).
+
+Views of the changed top
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make view-context-eco1`` ran on the same clone after ``make
+handoff-eco1`` (run ``top-views-eco1a``). Through the changed top's Liberty
+view with the delivered budgets the core outputs read -15.11 ps of setup at
+func SS and -2.56 ps of hold at FF, release 1.1's figures (pending row
+``top_view_output_margin``); flat, they read +26.02 and +8.62 ps. The lookup
+inputs read +7.62 ps of setup at SS and +9.14 ps of hold at FF through the
+view (flat +8.03 and +12.35 ps).

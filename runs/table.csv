@@ -97,3 +97,4 @@ top-eco1-equivalence,himachal_fc_eco1,equivalence of the changed netlist with th
 top-eco1-clean-a,himachal_fc_eco1,whole sign-off of the change in a clean clone of d300b6c that rebuilt release 1.1 and the change from an empty build folder (signoff 1.6d; 27 passed; levels failed without the partition's own run; equiv and slack goals open; frozen cells added 6; removed 0; moved 0; resized 0; nets rerouted 60; power 38.40 mW without the partitions),6.9,,10.6,,0,9676,67205,,,himachal_fc_eco1.rst
 top-record-1.2a,himachal_fc,bench; size; placement; exceptions; slack; power and record --record on the release 1.1 top rebuilt in the clean clone of d300b6c (signoff 1.6d; setup func SS; hold FF; power 38.40 mW without the partitions),7.31,,11.34,,,9675,,,,himachal_fc_eco1.rst
 bank-record-1.2a,hfc_bank,bench; size; placement; exceptions; slack; power and record --record on the partition rebuilt in the clean clone of d300b6c (signoff 1.6d): its 15 figures equal the earlier record,,,,,,,,,,himachal_fc_eco1.rst
+top-views-eco1a,himachal_fc_eco1,make view-context-eco1 on the clean clone of d300b6c: core outputs through the view -15.11 ps setup func SS and -2.56 ps hold FF (flat +26.02 and +8.62); lookup inputs +7.62 and +9.14 ps,,,,,,,,,,,himachal_fc_eco1.rst
