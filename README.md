@@ -49,9 +49,9 @@ record Engineering change 1). The RTL and testbench changes are patches in
 run `top-eco1-clean-a` (commit `d300b6c`), and its flat timing and own
 checks from runs on the release 1.1 build of `90b10c8` with the change's
 scripts at the commits named. The release 1.2 run, one `make signoff` and
-one `make handoff` from a clean checkout, is still to be made, and the
-changed top's views have not yet been timed against its netlist (`make
-view-context-eco1`).
+one `make handoff` from a clean checkout, is still to be made. The changed
+top's views, timed against flat timing on that clone (`top-views-eco1a`),
+give release 1.1's view margins.
 
 - The change's whole sign-off, run `top-eco1-clean-a` on a clean clone of
   `d300b6c` that rebuilt release 1.1 and the change from an empty build
