@@ -99,14 +99,16 @@ flat-timing-eco1: $(TOP_FLAT)/hfc_bank.spef $(ECO1_FLAT)/himachal_fc.spef
 	$(foreach mode,func shift,$(foreach corner,SS FF,\
 	  $(call layout,$(call eco1_flat_env,$(mode),$(corner)) $(if $(filter func,$(mode)),$(ECO1_CELLS)),\
 	  scripts/flat_timing.tcl,$(ECO1_FLAT)/$(mode)_$(corner).log);))
+	# both tables are written and shown before either verdict stops the target
 	python3 scripts/bank_slack_table.py $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO1_FLAT)/$(mode)_$(corner).tsv)) \
-	  --out runs/himachal_fc_eco1_bank_slack.rst
+	  --out runs/himachal_fc_eco1_bank_slack.rst; banks=$$?; \
 	python3 scripts/cell_slack_table.py $(ECO1_FLAT)/func_SS.tsv $(ECO1_FLAT)/func_FF.tsv --changes $(ECO1)/eco_changes.tsv \
-	  --out runs/himachal_fc_eco1_cell_slack.rst
+	  --out runs/himachal_fc_eco1_cell_slack.rst; cells=$$?; \
+	test $$banks -eq 0 -a $$cells -eq 0
 
 # a cell name that matches nothing must stop the run, and a report without
-# one cell's rows must fail the table
-flat-timing-eco1-fails: $(TOP_FLAT)/hfc_bank.spef $(ECO1_FLAT)/himachal_fc.spef $(ECO1_FLAT)/func_SS.tsv
+# one cell's rows or with one cell's hold below zero must fail the table
+flat-timing-eco1-fails: $(TOP_FLAT)/hfc_bank.spef $(ECO1_FLAT)/himachal_fc.spef $(ECO1_FLAT)/func_SS.tsv $(ECO1_FLAT)/func_FF.tsv
 	mkdir -p $(ECO1_BAD)
 	@if $(call layout_status,$(call eco1_flat_env,func,SS) REPORT=$(ECO1_BAD)/func_SS.tsv CELLS=bypass_missing_gate,\
 	  scripts/flat_timing.tcl,$(ECO1_BAD)/func_SS.log); then echo "flat timing passed a cell that does not exist"; exit 1; \
@@ -117,6 +119,11 @@ flat-timing-eco1-fails: $(TOP_FLAT)/hfc_bank.spef $(ECO1_FLAT)/himachal_fc.spef 
 	@$(call must_fail,python3 scripts/cell_slack_table.py $(ECO1_BAD)/func_SS_cut.tsv $(ECO1_FLAT)/func_FF.tsv \
 	  --changes $(ECO1)/eco_changes.tsv --out $(ECO1_BAD)/cell_slack.rst > $(ECO1_BAD)/cell_slack.log,\
 	  $(ECO1_BAD)/cell_slack.log,the report without bypass_read_gate,FAIL. [0-9]+ figures missing)
+	$(call plant_slack,bypass_read_gate,through_hold) $(ECO1_FLAT)/func_FF.tsv > $(ECO1_BAD)/func_FF_low.tsv
+	@$(call must_fail,python3 scripts/cell_slack_table.py $(ECO1_FLAT)/func_SS.tsv $(ECO1_BAD)/func_FF_low.tsv \
+	  --changes $(ECO1)/eco_changes.tsv --out $(ECO1_BAD)/cell_slack_low.rst > $(ECO1_BAD)/cell_slack_low.log,\
+	  $(ECO1_BAD)/cell_slack_low.log,bypass_read_gate's hold at -0.01 ps,func FF bypass_read_gate through_hold is -0.01 ps. below zero)
+	@grep -h 'below zero' $(ECO1_BAD)/cell_slack_low.log
 
 # clock balance of both levels in flat timing, the new register traced too
 ECO1_CLOCK_TRACE = $(FLAT_CLOCK_TRACE) u_config.bypass$$_SDFFE_PP0P_/CLK

@@ -190,14 +190,25 @@ flat-clock-fails: $(TOP_FLAT)/hfc_bank.spef $(TOP_FLAT)/himachal_fc.spef
 	  scripts/flat_clock.tcl,$(TOP)/bad/clock_SS.log); then echo "the balance passed with the partitions 40 ps late"; exit 1; \
 	else grep MISS $(TOP)/bad/clock_SS.log; echo "the balance failed with the partitions 40 ps late, as it must"; fi
 
-# a report with one bank's figures left out must fail the table
-flat-timing-fails: $(TOP_FLAT)/func_SS.tsv
-	mkdir -p $(TOP)/bad
-	grep -v u_bank5 $(TOP_FLAT)/func_SS.tsv > $(TOP)/bad/func_SS.tsv
-	@if python3 scripts/bank_slack_table.py $(TOP)/bad/func_SS.tsv $(foreach report,func_FF shift_SS shift_FF,$(TOP_FLAT)/$(report).tsv) \
-	  --out $(TOP)/bad/bank_slack.rst; then \
-	  echo "the table passed without bank 5"; exit 1; \
-	else echo "the table failed without bank 5, as it must"; fi
+# copies of the reports that must fail the table: one bank's figures left
+# out, one bank path below zero, the whole design's hold below zero. The
+# figure is set to -0.01 ps, the least the report can hold below zero.
+FLAT_REPORTS := func_SS func_FF shift_SS shift_FF
+plant_slack = awk -v where=$(1) -v figure=$(2) 'BEGIN { FS = OFS = "\t" } \
+  $$3 == where && $$4 == figure { $$5 = "-0.01"; planted++ } { print } END { exit planted != 1 }'
+flat_table_fails = $(call must_fail,python3 scripts/bank_slack_table.py $(1) \
+  $(foreach report,$(filter-out $(basename $(notdir $(1))),$(FLAT_REPORTS)),$(TOP_FLAT)/$(report).tsv) \
+  --out $(dir $(1))bank_slack.rst > $(dir $(1))bank_slack.log,$(dir $(1))bank_slack.log,$(2),$(3))
+
+flat-timing-fails: $(foreach report,$(FLAT_REPORTS),$(TOP_FLAT)/$(report).tsv)
+	mkdir -p $(TOP)/bad/no_bank5 $(TOP)/bad/bank2_return $(TOP)/bad/design_hold
+	grep -v u_bank5 $(TOP_FLAT)/func_SS.tsv > $(TOP)/bad/no_bank5/func_SS.tsv
+	@$(call flat_table_fails,$(TOP)/bad/no_bank5/func_SS.tsv,the report without bank 5,FAIL. [0-9]+ figures missing)
+	$(call plant_slack,u_bank2,return_hold) $(TOP_FLAT)/func_SS.tsv > $(TOP)/bad/bank2_return/func_SS.tsv
+	@$(call flat_table_fails,$(TOP)/bad/bank2_return/func_SS.tsv,bank 2's return hold at -0.01 ps,func SS u_bank2 return_hold is -0.01 ps. below zero)
+	$(call plant_slack,all,hold) $(TOP_FLAT)/shift_FF.tsv > $(TOP)/bad/design_hold/shift_FF.tsv
+	@$(call flat_table_fails,$(TOP)/bad/design_hold/shift_FF.tsv,the whole design's hold at -0.01 ps,shift FF whole design hold is -0.01 ps. below zero)
+	@grep -h 'below zero' $(TOP)/bad/bank2_return/bank_slack.log $(TOP)/bad/design_hold/bank_slack.log
 
 # sign-off: timing alone while working, and the whole run; the partition
 # goes first, since the top reads its views and GDS
