@@ -699,7 +699,11 @@ Resets
 ``rst_n`` (core domain) enters at the west edge and ``ring_rst_n`` (ring
 domain) at the north edge. Both are active low, asserted asynchronously and
 released by a two-flop synchronizer on their own clock, so the chip needs no
-timing relation between a reset and its clock. The SDCs bound the assertion
+timing relation between a reset and its clock. ``rst_n`` holds
+``lookup_ready`` low through its synchronizer's output from the moment it
+falls, as ``ring_rst_n`` holds the ring outputs. The register behind
+``lookup_ready`` is masked while it may be metastable, because that output
+reaches it at a time unrelated to ``clk``. The SDCs bound the assertion
 path to one period of the clock and have no hold check on it (recovery slack
 +774.5 ps at func SS, ``top-release-1.0``). The synchronized core reset
 reaches all eight partitions and the top's units through a register tree of
@@ -716,15 +720,18 @@ ports.
      - core reset (``rst_n`` low)
      - ring reset (``ring_rst_n`` low)
    * - ``lookup_ready``
-     - falls at the first ``clk`` edge after ``rst_n`` falls, and rises at
-       the edge after the table clear ends in all eight banks (266 cycles
-       after ``rst_n`` rises, ``sim-top-reset`` on ``top-release-1.0``)
+     - falls with ``rst_n``, without a ``clk`` edge, and stays low at every
+       ``clk`` edge while ``rst_n`` is low. It rises at the edge after the
+       table clear ends in all eight banks (266 cycles after ``rst_n``
+       rises, ``sim-top-reset`` on ``top-release-1.0``)
      - unchanged
    * - ``result_*``
-     - the lookup pipeline is cleared
+     - the lookup pipeline is cleared. Results of requests taken before
+       ``rst_n`` falls may still leave at the first two ``clk`` edges after
+       it falls, and none leaves later
      - unchanged, lookups continue
    * - ``ring_out_*``
-     - the ring station keeps running. Every command is answered
+     - the ring station keeps running. Every well-formed command is answered
        NOT_READY at once while the core is in reset or clearing, and a
        command that was inside the core when the reset came is answered
        NOT_READY

@@ -64,7 +64,7 @@ Top-level ports
      - out
      - 1
      - east
-     - one cycle for every request taken
+     - one cycle for every request taken, up to a core reset
    * - ``result_hit``
      - out
      - 1
@@ -136,9 +136,10 @@ Top-level ports
      - north
      - scan chain outputs
 
-All lookup and result ports are registered next to their pins. Ring ports are
-registered in the ring domain, and the ring outputs are also held low by the
-ring reset (see Bridge and resets). Scan chain ``12 * b + c`` of the top is chain
+All lookup and result ports are registered next to their pins, and
+``lookup_ready`` is also held low by the core reset (see `Lookup timing`_).
+Ring ports are registered in the ring domain, and the ring outputs are also
+held low by the ring reset (see Bridge and resets). Scan chain ``12 * b + c`` of the top is chain
 ``c`` of bank ``b`` (chains 0 to 95), and chains 96 to 127 hold the top's own
 registers. In functional mode ``scan_en`` is low and the scan ports have no
 function.
@@ -151,14 +152,19 @@ a rising edge of ``clk``. If it is taken at edge *n*, the result is launched at
 edge *n* + 10 and is sampled by the receiver at edge *n* + 11, so a request
 presented in cycle *n* has its result in cycle *n* + 11. The latency is the
 same for every bank and every outcome. Results leave in the order the requests
-were taken, one for each request, and ``result_valid`` is low in every other
-cycle. A request presented while ``lookup_ready`` is low is ignored and has no
+were taken, one for each request except those that a core reset discards (see
+`Bridge and resets`_), and ``result_valid`` is low in every other cycle. A
+request presented while ``lookup_ready`` is low is ignored and has no
 result.
 
-``lookup_ready`` falls at the first rising edge of ``clk`` after ``rst_n``
-falls, and is low while the core is in reset, during the table clear
-that follows a core reset, and during the clear that follows a seed write. It
-is driven from a register and changes only at a rising edge of ``clk``.
+``lookup_ready`` falls as soon as ``rst_n`` falls, through the asynchronous
+assertion of the core reset synchronizer and a gate at the port, without
+waiting for a ``clk`` edge. It is therefore low at every rising edge of
+``clk`` at which ``rst_n`` is low, and no request is taken at such an edge.
+It is low while the core is in reset, during the table clear that follows a
+core reset, and during the clear that follows a seed write (see `Bridge and
+resets`_). Apart from its fall with ``rst_n`` it changes only at a rising
+edge of ``clk``.
 
 Result encoding
 ~~~~~~~~~~~~~~~
@@ -182,13 +188,16 @@ Result encoding
      - 0
      - ``lookup_action``
      - 1
-   * - miss, learn queue full or core not ready
+   * - miss, learn queue full and the flow not already waiting, or core not
+       ready
      - 0
      - ``lookup_action``
      - 0
 
 ``result_error`` is 1 when any valid slot of either bucket read for the lookup
-has even parity broken. A slot with broken parity never matches.
+has even parity broken. A slot with broken parity never matches. It is not
+free either, and stays, counted in ``OCCUPANCY``, until a seed write or core
+reset clears the tables.
 
 While the lookup bypass is set (``CONTROL`` bit 2), every result is encoded as
 the first miss row of the table above, whatever the tables hold (see `Lookup
@@ -197,9 +206,14 @@ bypass`_).
 ``result_learn`` = 1 means that the flow will be inserted with the default
 action of the lookup that first queued it, unless the key is found present,
 the tables have no room for it within two levels of kicks, its reads are
-refused too often, or a ring delete of the key cancels it (see `Engine
-outcomes`_). Learned misses of a key already waiting in the learn queue or in
-an operation are not queued again.
+refused too often, a ring delete of the key cancels it (see `Engine
+outcomes`_), or a seed write or core reset empties the learn queue first.
+Learned misses of a key already waiting in the learn queue or in an operation
+are not queued again.
+
+A learned miss of a key while a ring DELETE of that key is under way, up to
+its DONE response, may have ``result_learn`` 0, and is then not counted in
+``LEARN_DROPS``.
 
 Lookup bypass
 ~~~~~~~~~~~~~
@@ -484,6 +498,18 @@ slot`` is word ``bit / 16``, bit ``bit mod 16`` in the bitmap word.
   and never returned twice.
 * Reset and CLEAR clear every bit.
 
+The engine orders a BITMAP read against its own operations. The read waits
+while an operation holds a lock on a bucket of its word, which is from the
+operation's first READ of that bucket until the operation ends, and for a
+learned insert that moves residents until the end of its last move's window,
+in which a hit on the old slot is still carried to the new copy. Any READ
+already on its way to a bucket of the word goes ahead of it. A hit bit that a
+move carries to a new slot, or that an in-place rewrite keeps, is therefore
+returned either by a BITMAP read issued before the operation read it or by
+one issued after the operation ended, never by both, and a hit is never
+returned twice. Because the ring carries one transaction at a time, a ring
+install or delete never meets a ring BITMAP read.
+
 Table clear
 ~~~~~~~~~~~
 
@@ -567,8 +593,8 @@ argument in bits 7:0.
      - NOT_READY: the core is in reset or clearing, nothing was done
      - 0
    * - 0xB
-     - BAD_COMMAND: unknown opcode or a frame shorter than its payload,
-       nothing was done
+     - BAD_COMMAND: unknown opcode or a frame shorter than its payload, also
+       while the core is in reset or clearing, nothing was done
      - 0
 
 Extra payload words beyond those listed are ignored.
@@ -613,13 +639,15 @@ unused addresses return zero. Counters wrap.
      - RW
      - 0x0001
      - bit 0 learning enabled, bit 1 write inverted parity (error injection),
-       bit 2 lookup bypass (see `Lookup bypass`_)
+       bit 2 lookup bypass (see `Lookup bypass`_), other bits read as 0 and
+       ignore writes
    * - 0x02
      - ``STATUS``
      - RO
      -
-     - bit 0 engine idle, bits 7:4 operations in flight, bits 15:8 learn
-       queue occupancy
+     - bit 0 engine idle (no operation in flight, learn queue empty and no
+       ring command in the engine), bits 7:4 operations in flight, bits 15:8
+       learn queue occupancy
    * - 0x04
      - ``SEED_A``
      - RW
@@ -678,17 +706,19 @@ then drops the request, and the core end drops the acknowledge.
 
 ``core_ready`` is a core-domain level that is low during the core reset and
 any table clear. It is synchronized into the ring domain. While the
-synchronized level is low, the ring end answers every command with NOT_READY
-at once and raises no request.
+synchronized level is low, the ring end answers every well-formed command
+with NOT_READY at once and raises no request.
 
 A core reset (``rst_n`` low) clears the lookup pipeline, the engine and its
 learn queue, the configuration registers, the pending-write buffers and the
-hit bitmaps. After its release the banks walk their tables. ``lookup_ready``
-rises at the edge after the walk ends in all eight banks, together with
-``core_ready``. A command that was inside the core end when the core reset
-came is abandoned, and the core end answers nothing for it; the ring end,
-still waiting, sees the acknowledge stay low and the core-ready level fall,
-and answers the waiting command with NOT_READY.
+hit bitmaps. Results of requests taken before ``rst_n`` falls may still leave
+at the first two ``clk`` edges after it falls, and none leaves later. After
+its release the banks walk their tables. ``lookup_ready`` rises at the edge
+after the walk ends in all eight banks, together with ``core_ready``. A
+command that was inside the core end when the core reset came is abandoned,
+and the core end answers nothing for it; the ring end, still waiting, sees
+the acknowledge stay low and the core-ready level fall, and answers the
+waiting command with NOT_READY.
 
 A ring reset (``ring_rst_n`` low) clears the ring station and the ring end of
 the bridge, and leaves lookups, the engine and the tables undisturbed. The
@@ -715,7 +745,8 @@ abandons every operation in flight and empties its learn queue, the banks
 discard their pending-write buffers, the new seed takes effect, and the tables
 are cleared. The write's DONE response is sent after the clear ends, together
 with the rise of ``core_ready``. Lookups taken before the seed write complete
-normally with the old seed, and their learned misses are not queued.
+normally with the old seed, and their learned misses are discarded with the
+learn queue.
 
 Engine outcomes
 ---------------
@@ -733,10 +764,12 @@ since it read them.
   overwritten. A moved resident keeps its hit bit, including hits that arrive
   while it moves.
 * Ring install: as a learned insert, except that a present key has its action
-  rewritten in place, keeping its hit bit.
-* Ring delete: the key's slot is written empty. Before the delete completes,
-  every learn-queue entry of the key is removed, and every learned insert of
-  the key in flight that has not yet posted a write is abandoned.
+  rewritten in place. The entry keeps its hit bit, including a hit that
+  arrives while the rewrite is on its way.
+* Ring delete: the key's slot is written empty, with hit bit 0. Before the
+  delete completes, every learn-queue entry of the key is removed, and every
+  learned insert of the key in flight that has not yet posted a write is
+  abandoned.
 * A lookup sees a key in at least one of its buckets at every cycle while the
   key moves.
 
@@ -764,10 +797,13 @@ Where requests meet on one address or resource:
        install rewrites it, wherever the kick left it
    * - bitmap read-and-clear and a hit in the same word
      - the hit is either returned by the read or left set after it, never
-       lost
+       lost and never returned twice
+   * - bitmap read-and-clear and a move of an entry in the word
+     - the read waits while the move's operation holds a lock on a bucket of
+       the word, and the entry's hit is returned once (see `Hit bitmap`_)
    * - seed write and traffic
      - see `Bridge and resets`_
-   * - ring command while the core is in reset or clearing
+   * - well-formed ring command while the core is in reset or clearing
      - NOT_READY, nothing done
    * - a bank receiving a lookup every cycle
      - operations that need that bank are dropped after 16 refused reads and
