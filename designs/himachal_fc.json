@@ -87,7 +87,8 @@
       "+test=review",
       "+test=second_review",
       "+test=workload",
-      "+test=parity"
+      "+test=parity",
+      "+test=rewrite_hit,bitmap_move,reset_request"
     ],
     "timescale": "1ns/1ps"
   },

@@ -89,7 +89,7 @@
       "+test=workload",
       "+test=parity",
       "+test=bypass",
-      "+test=bypass_resets"
+      "+test=bypass_resets,rewrite_hit,bitmap_move,reset_request"
     ],
     "timescale": "1ns/1ps"
   },

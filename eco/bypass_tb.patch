@@ -191,7 +191,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
  
    typedef enum int {
      READY_ANY,
-@@ -702,7 +703,11 @@
+@@ -797,7 +798,11 @@
          seed_pending = 1;
        end
        if (address == REG_CONTROL) begin
@@ -204,7 +204,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        end
        payload.push_back(value);
        ring_command(OP_WRITE, address, payload, status, data);
-@@ -728,7 +733,29 @@
+@@ -823,7 +828,29 @@
          ready_mode = READY_HIGH;
        end
        if (address == REG_CONTROL) begin
@@ -235,7 +235,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        end
      endtask
  
-@@ -3713,6 +3740,614 @@
+@@ -4073,6 +4100,614 @@
        sweep(background);
      endtask
  
@@ -850,18 +850,18 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
    endclass
  
    scenario scenarios = new;
-@@ -3733,6 +4368,11 @@
-       "second_review": scenarios.run_second_review();
-       "workload": scenarios.run_workload();
-       "parity": scenarios.run_parity();
+@@ -4092,6 +4727,11 @@
+       "rewrite_hit": scenarios.run_rewrite_hit();
+       "bitmap_move": scenarios.run_bitmap_move();
+       "reset_request": scenarios.run_reset_request();
 +      "bypass": scenarios.run_bypass();
 +      "bypass_resets": scenarios.run_bypass_resets();
 +      "bypass_control", "bypass_steady", "bypass_hit_bits", "bypass_commands", "bypass_switch", "bypass_clear",
 +      "bypass_ring_reset", "bypass_core_reset", "bypass_seed", "bypass_refusals", "bypass_learned_parity":
-+        scenarios.run_bypass_case(test_name);
-       default: fail($sformatf("unknown test %s", test_name));
++        scenarios.run_bypass_case(name);
+       default: fail($sformatf("unknown test %s", name));
      endcase
-     scenarios.wait_results();
+   endtask
 diff -ruN a/tb/tb.mk b/tb/tb.mk
 --- a/tb/tb.mk
 +++ b/tb/tb.mk
@@ -869,8 +869,8 @@ diff -ruN a/tb/tb.mk b/tb/tb.mk
  TB_BUILD ?= build/tb
  TB_THREADS ?= 3
  TB_PERIOD_NS ?= 0.8888
--TB_TESTS := latency learn ring core_reset ring_reset ring_reset_out review second_review workload parity
-+TB_TESTS := latency learn ring core_reset ring_reset ring_reset_out review second_review workload parity bypass bypass_resets
+-TB_TESTS := latency learn ring core_reset ring_reset ring_reset_out review second_review workload parity rewrite_hit bitmap_move reset_request
++TB_TESTS := latency learn ring core_reset ring_reset ring_reset_out review second_review workload parity rewrite_hit bitmap_move reset_request bypass bypass_resets
  
  TB_RTL := rtl/hfc_pkg.sv $(filter-out rtl/hfc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
  TB_MODELS := $(sort $(wildcard tb/models/*.sv))
