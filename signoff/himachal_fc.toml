@@ -26,6 +26,8 @@ name = "hfc_bank"
 lef = "$bank_views/hfc_bank.lef"
 gds = "$bank_views/hfc_bank.gds"
 lib = { slow = "$bank_views/hfc_bank_SS.lib", typical = "$bank_views/hfc_bank_TT.lib", fast = "$bank_views/hfc_bank_FF.lib" }
+# the partition's whole run, which the levels check reads
+report = "build/signoff-bank/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -56,6 +58,10 @@ reason = "its asynchronous assertion is its function, which the mutant model doe
 # pitch in y, each bump's 16 um pad fed at points along the M9 straps of its
 # rail that it covers (plan, Power grid)
 [power]
+# each partition counts with its own sign-off's power, 19.398 mW in run
+# bank-repair-a, since this version counts a hardened block by its Liberty
+# view alone, which holds none
+macro_mw.hfc_bank = 19.398
 # written by scripts/bump_sources.py
 sources.VDD = [
   ["M9", 19.9, 25.58], ["M9", 19.9, 28.78], ["M9", 19.9, 31.98], ["M9", 19.9, 35.18],
