@@ -89,9 +89,10 @@ Engine command path
 ~~~~~~~~~~~~~~~~~~~
 
 The engine drives one command word and one write-entry bus for each table
-side from registers at the east end (edge *e*). The request crossbar decodes
-the bank select after that register, so only the addressed bank sees a
-non-idle ``req_op`` (CLEAR goes to all four banks of a side). The bank
+side from registers at the east end (edge *e*). The opcode is held in one
+register for each bank of the side, so only the addressed bank sees a
+non-idle ``req_op`` (CLEAR goes to all four banks of a side), and the request
+crossbar passes it through with no decode after the band's wires. The bank
 registers the command at *e* + 1, and a READ or BITMAP answer reaches the
 engine through the bucket chain register at *e* + 5. ``rsp_credit`` of each
 bank reaches the engine through a register at the east end, and
