@@ -139,18 +139,30 @@ foreach group {A B} {
 if {$hold_enable eq "" || $write_enable eq ""} {
   error "eco: the CONTROL load cell [$load_cell getName] is not (reset & ~enable & q) | (reset & data & enable)"
 }
+# the write enable is the CONTROL address select ANDed with the bridge's
+# write strobe, which synthesis writes as (a | b) & select in an OA21 or as
+# ~((a & b) | ~select) in an inverted AO21
 set enable_source [driver $write_enable]
-expect_master $enable_source OA21x*
-set select_net [pin_net $enable_source B]
+set select_n ""
+if {[string match OA21x* [master_of $enable_source]]} {
+  set select_net [pin_net $enable_source B]
+} else {
+  expect_master $enable_source INVx*
+  set enable_core [driver [pin_net $enable_source A]]
+  expect_master $enable_core AO21x*
+  set select_n [pin_net $enable_core B]
+  set select_inverter [driver $select_n]
+  expect_master $select_inverter INVx*
+  set select_net [pin_net $select_inverter A]
+}
 
 # CONTROL bit 2's write data: the bridge's key[2], at its true value
 set write_data [true_output [instance {u_bridge_core.key\[2\]$_DFFE_PP_}]]
 
 # CONTROL read select, inverted: the inverter of the address decode that
 # the write enable also uses
-set select_n ""
 foreach iterm [$select_net getITerms] {
-  if {[$iterm isInputSignal] && [string match INVx* [master_of [$iterm getInst]]]} {
+  if {$select_n eq "" && [$iterm isInputSignal] && [string match INVx* [master_of [$iterm getInst]]]} {
     set select_n [pin_net [$iterm getInst] Y]
   }
 }
