@@ -11,252 +11,252 @@
    * - func
      - SS
      - bank0
-     - +9.0
-     - +180.7
-     - +13.8
-     - +336.0
+     - +6.4
+     - +174.2
+     - +11.9
+     - +342.0
    * - func
      - SS
      - bank1
-     - +75.0
-     - +259.4
-     - +122.1
-     - +189.9
+     - +95.6
+     - +276.5
+     - +123.9
+     - +202.9
    * - func
      - SS
      - bank2
-     - +124.8
-     - +223.2
-     - +322.1
-     - +107.5
+     - +93.2
+     - +223.8
+     - +273.3
+     - +108.8
    * - func
      - SS
      - bank3
-     - +9.0
-     - +187.2
-     - +222.7
-     - +107.0
+     - +5.7
+     - +200.8
+     - +193.4
+     - +106.5
    * - func
      - SS
      - bank4
      - +6.3
-     - +174.5
-     - +16.1
-     - +376.2
+     - +179.5
+     - +14.8
+     - +338.0
    * - func
      - SS
      - bank5
-     - +54.2
-     - +246.0
-     - +147.4
-     - +223.7
-   * - func
-     - SS
-     - bank6
-     - +106.0
+     - +97.0
+     - +256.8
+     - +169.1
      - +214.2
-     - +322.1
-     - +109.6
+   * - func
+     - SS
+     - bank6
+     - +4.8
+     - +245.0
+     - +275.8
+     - +108.4
    * - func
      - SS
      - bank7
-     - +7.7
-     - +193.1
-     - +176.2
-     - +106.7
+     - +4.9
+     - +195.5
+     - +223.9
+     - +116.0
    * - func
      - SS
      - whole design
-     - +6.3
-     - +26.7
+     - +4.3
+     - +37.2
      - 
      - 
    * - func
      - FF
      - bank0
-     - +360.0
-     - +78.5
-     - +401.0
-     - +180.2
+     - +373.9
+     - +78.0
+     - +378.6
+     - +187.0
    * - func
      - FF
      - bank1
-     - +424.2
-     - +134.8
-     - +470.0
-     - +102.7
+     - +454.9
+     - +132.3
+     - +449.5
+     - +106.1
    * - func
      - FF
      - bank2
-     - +455.6
-     - +114.5
-     - +585.4
-     - +50.6
+     - +435.4
+     - +117.7
+     - +562.0
+     - +48.0
    * - func
      - FF
      - bank3
-     - +367.4
-     - +90.5
-     - +523.5
-     - +47.2
+     - +361.2
+     - +79.9
+     - +445.0
+     - +47.5
    * - func
      - FF
      - bank4
-     - +366.6
-     - +75.8
-     - +392.6
-     - +200.6
+     - +371.9
+     - +75.1
+     - +401.3
+     - +194.7
    * - func
      - FF
      - bank5
-     - +423.0
-     - +114.0
-     - +471.9
-     - +114.5
+     - +447.5
+     - +133.7
+     - +476.9
+     - +109.2
    * - func
      - FF
      - bank6
-     - +449.0
-     - +111.1
-     - +568.2
-     - +49.6
+     - +345.2
+     - +115.7
+     - +571.5
+     - +48.1
    * - func
      - FF
      - bank7
-     - +377.8
-     - +91.0
-     - +495.0
-     - +48.6
+     - +352.5
+     - +72.5
+     - +474.4
+     - +53.6
    * - func
      - FF
      - whole design
-     - +138.8
-     - +12.2
+     - +136.9
+     - +7.3
      - 
      - 
    * - shift
      - SS
      - bank0
-     - +9120.2
-     - +180.7
-     - +9125.0
-     - +336.0
+     - +9117.6
+     - +174.2
+     - +9123.1
+     - +342.0
    * - shift
      - SS
      - bank1
-     - +9186.2
-     - +259.4
-     - +9233.3
-     - +189.9
+     - +9206.8
+     - +276.5
+     - +9235.1
+     - +202.9
    * - shift
      - SS
      - bank2
-     - +9236.0
-     - +223.2
-     - +9433.3
-     - +107.5
+     - +9204.4
+     - +223.8
+     - +9384.5
+     - +108.8
    * - shift
      - SS
      - bank3
-     - +9120.2
-     - +187.2
-     - +9333.9
-     - +107.0
+     - +9116.9
+     - +200.8
+     - +9304.6
+     - +106.5
    * - shift
      - SS
      - bank4
      - +9117.5
-     - +174.5
-     - +9127.3
-     - +376.2
+     - +179.5
+     - +9126.0
+     - +338.0
    * - shift
      - SS
      - bank5
-     - +9165.4
-     - +246.0
-     - +9258.6
-     - +223.7
+     - +9208.2
+     - +256.8
+     - +9280.3
+     - +214.2
    * - shift
      - SS
      - bank6
-     - +9217.2
-     - +214.2
-     - +9433.3
-     - +109.6
+     - +9116.0
+     - +245.0
+     - +9387.0
+     - +108.4
    * - shift
      - SS
      - bank7
-     - +9118.9
-     - +193.1
-     - +9287.4
-     - +106.7
+     - +9116.1
+     - +195.5
+     - +9335.1
+     - +116.0
    * - shift
      - SS
      - whole design
-     - +508.8
-     - +26.7
+     - +526.3
+     - +37.2
      - 
      - 
    * - shift
      - FF
      - bank0
-     - +9471.2
-     - +78.5
-     - +9512.2
-     - +180.2
+     - +9485.1
+     - +78.0
+     - +9489.8
+     - +187.0
    * - shift
      - FF
      - bank1
-     - +9535.4
-     - +134.8
-     - +9581.2
-     - +102.7
+     - +9566.1
+     - +132.3
+     - +9560.7
+     - +106.1
    * - shift
      - FF
      - bank2
-     - +9566.9
-     - +114.5
-     - +9696.6
-     - +50.6
+     - +9546.6
+     - +117.7
+     - +9673.2
+     - +48.0
    * - shift
      - FF
      - bank3
-     - +9478.6
-     - +90.5
-     - +9634.7
-     - +47.2
+     - +9472.4
+     - +79.9
+     - +9556.2
+     - +47.5
    * - shift
      - FF
      - bank4
-     - +9477.8
-     - +75.8
-     - +9503.8
-     - +200.6
+     - +9483.1
+     - +75.1
+     - +9512.5
+     - +194.7
    * - shift
      - FF
      - bank5
-     - +9534.2
-     - +114.0
-     - +9583.1
-     - +114.5
+     - +9558.7
+     - +133.7
+     - +9588.1
+     - +109.2
    * - shift
      - FF
      - bank6
-     - +9560.2
-     - +111.1
-     - +9679.4
-     - +49.6
+     - +9456.4
+     - +115.7
+     - +9682.7
+     - +48.1
    * - shift
      - FF
      - bank7
-     - +9489.0
-     - +91.0
-     - +9606.2
-     - +48.6
+     - +9463.7
+     - +72.5
+     - +9585.6
+     - +53.6
    * - shift
      - FF
      - whole design
-     - +706.1
-     - +12.2
+     - +714.4
+     - +7.3
      - 
      - 

@@ -28,16 +28,54 @@ and the return chains, merge and engine at the east end. The full picture is
 | 1.1 | `90b10c8` | Release 1.1 | one clock trunk for both levels: the top's register trees hang from the trunk's column taps through trim buffers, balanced with the partitions' registers at SS and FF; the ECO and flat timing extract as sign-off does, with the kit's via resistance, and the ECO centres each lookup input between its setup and hold; the top's hand-off views take those parasitics |
 
 A release is named by its commit. Each was built by one `make signoff` and
-one `make handoff` from a clean checkout of that commit. Release 1.1's RTL,
-constraints and layout scripts are now frozen. The commits after `90b10c8`
-add engineering change 1, the lookup bypass of release 1.2, as patches and a
-script on release 1.1's routed database (`eco/`), with its own sign-off
-configuration, checks, records and hand-off; release 1.2 has not been built
-from a clean checkout yet.
+one `make handoff` from a clean checkout of that commit. The commits after
+`90b10c8` first added engineering change 1, the lookup bypass, as patches and
+a script on release 1.1's routed database (`eco/`), and then repaired
+release 1.1's top in its RTL, constraints, ECO and sign-off configuration
+(run record Repair). The repaired top is laid out again from its RTL; no
+release has been built from it yet.
 
 ## Status
 
-### Engineering change 1 (release 1.2, in progress)
+### Repair of release 1.1's top (in progress)
+
+The top is repaired for a hit lost when a ring INSTALL rewrites its key in
+place, a hit returned twice when a BITMAP read meets a learned insert's
+move, and a lookup request taken after `rst_n` has fallen (interface, Hit
+bitmap, Engine outcomes and Lookup timing). The flat timing tables now fail
+on any negative slack, and the top's power and drop count each partition's
+own power. Each fault has a testbench run that failed before the repair and
+passes after it, on the RTL and at gate level (`rewrite_hit`,
+`bitmap_move`, `reset_request`). The top was laid out again from the
+repaired RTL; it also holds each bank's opcode in a register of its own,
+and its ECO buffers a bare reset input and delays the clock of the last
+setup misses (run record Repair, Layouts).
+
+The figures come from the build of commit `95aa2c7` (layout run
+`top-repair-i`) and its sign-off runs with the configuration of `d6f3bea`.
+
+- Top sign-off, first whole run (`top-repair-i1`): 28 checks passed, setup
+  +4.29 ps at func SS, hold +7.75 ps at FF, power 194.26 mW with the
+  partitions counted, bench 15 of 15 and gate-level 22 of 22 runs, mutants,
+  coverage, DRC, LVS, static drop, electrical and clocks passing. `levels`
+  failed because the partition's run predated the top's RTL changes, and
+  `record` on the new cell area and power; the partition's sign-off and the
+  top's whole run with `--record` were then repeated (below).
+- Flat timing of both levels in both modes at SS and FF meets through the
+  mended gate: worst setup +4.26 ps (func SS), worst hold +7.33 ps at FF
+  (release 1.1: +6.3 and +12.2 ps). The per-bank table is
+  `runs/himachal_fc_bank_slack.rst`.
+- Own checks pass: scan shift through all 128 chains, the four-state reset
+  run, cells (SLVT 0%), pins, chains and the top's clock report.
+- Open: engineering change 1 does not build on the repaired top. Its
+  script finds the CONTROL nets by their cells, and it stops at the read
+  path of bit 2, which synthesis now writes differently. Its sign-off,
+  flat timing and views were not run on the repaired top; the figures of
+  engineering change 1 below are those on release 1.1's top.
+- Not run on the repaired top: `make handoff` and `make view-context`;
+  the hand-off views in a release are still release 1.1's.
+
+### Engineering change 1, on release 1.1's top
 
 Engineering change 1 adds the lookup bypass (`CONTROL` bit 2; interface,
 Lookup bypass) to release 1.1 by a script on its routed, filled top
