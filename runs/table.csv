@@ -98,3 +98,17 @@ top-eco1-clean-a,himachal_fc_eco1,whole sign-off of the change in a clean clone 
 top-record-1.2a,himachal_fc,bench; size; placement; exceptions; slack; power and record --record on the release 1.1 top rebuilt in the clean clone of d300b6c (signoff 1.6d; setup func SS; hold FF; power 38.40 mW without the partitions),7.31,,11.34,,,9675,,,,himachal_fc_eco1.rst
 bank-record-1.2a,hfc_bank,bench; size; placement; exceptions; slack; power and record --record on the partition rebuilt in the clean clone of d300b6c (signoff 1.6d): its 15 figures equal the earlier record,,,,,,,,,,himachal_fc_eco1.rst
 top-views-eco1a,himachal_fc_eco1,make view-context-eco1 on the clean clone of d300b6c: core outputs through the view -15.11 ps setup func SS and -2.56 ps hold FF (flat +26.02 and +8.62); lookup inputs +7.62 and +9.14 ps,,,,,,,,,,,himachal_fc_eco1.rst
+bank-repair-a,hfc_bank,whole sign-off of the unchanged partition before the top's RTL repair (SIGNOFF PASS),,,,,,,,,,himachal_fc_repair.rst
+top-rebuild-1.1,himachal_fc,release 1.1's RTL (c2f35f7) rebuilt in the same flow; ECO figures on its own extraction,7.86,,12.99,,,,,,,himachal_fc_repair.rst
+top-repair-a,himachal_fc,bitmap hold in the request ports on every lock; ECO figures (u_bank0/req_op[0]),-22.09,,12.80,,,,52564,,,himachal_fc_repair.rst
+top-repair-b,himachal_fc,hold on the operations' path's and window's locks; ECO after its first route (stopped),-108.58,,7.96,,,,51849,,,himachal_fc_repair.rst
+top-repair-c,himachal_fc,hold in the ring front end on every operation; global route -201.1 ps; ECO after its first repair (stopped),-70.37,,,,,,,,,himachal_fc_repair.rst
+top-repair-d,himachal_fc,hold in the ring front end on the kick's path's and window's buckets; global route -299.5 ps; start of the ECO (stopped),-129.04,,6.08,,,,,,,himachal_fc_repair.rst
+top-repair-e,himachal_fc,top-repair-a with the ECO's main repair priced ten times higher; after its first repair (stopped; not kept),-28.50,,,,,,,,,himachal_fc_repair.rst
+top-repair-f,himachal_fc,top-repair-d with each bank's opcode in its own register; after the ECO's first repair (stopped),-38.83,,,,,,,,,himachal_fc_repair.rst
+top-repair-g,himachal_fc,top-repair-a with each bank's opcode in its own register; ECO figures; sign-off slack and electrical -2.8 ps and rst_n unbuffered,-3.25,,8.79,,,,,,,himachal_fc_repair.rst
+top-repair-h,himachal_fc,top-repair-g with the entry selected by the write turn; global route -224.7 ps; ECO route stopped with 14649 violations,,,,,14649,,,,,himachal_fc_repair.rst
+top-repair-i,himachal_fc,top-repair-g with the ECO's reset input buffer and clock delay of the last misses (95aa2c7); ECO figures,4.26,,8.82,,,,51882,,,himachal_fc_repair.rst
+top-repair-i1,himachal_fc,whole sign-off of top-repair-i (SIGNOFF FAIL on levels and record alone),4.29,,7.75,,0,9900.5,51882,,,himachal_fc_repair.rst
+top-flat-repair-i,himachal_fc,flat timing of both levels on top-repair-i (func SS setup; hold at FF),4.26,,7.33,,,,,,,himachal_fc_repair.rst
+bank-repair-b,hfc_bank,whole sign-off of the partition on the repaired RTL (SIGNOFF PASS),,,,,,,,,,himachal_fc_repair.rst
