@@ -149,15 +149,26 @@ checks and failed two, both for reasons outside the layout::
         fail cell_area_um2: 9900.5, recorded as 9675.5 (within 194)
         fail power_mw: 194.26, recorded as 38.4 (within 0.768)
 
-The partition was signed off again on the repaired RTL (``bank-repair-b``)
-and the top's whole run repeated with ``--record`` (``top-repair-i2``).
+The partition was signed off again on the repaired RTL (``bank-repair-b``,
+SIGNOFF PASS, 29 checks) and the top's whole run repeated with ``--record``
+(``top-repair-i2``), which wrote the new figures to ``runs/signoff.csv``::
+
+  SIGNOFF PASS himachal_fc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal ``top-repair-i1``'s. Static drop is 1.17% (8.17 mV) with
+155.18 mW in the eight partitions, mutants 27 of 30 and 18 of 20 (survivors
+8, 17 and 20 as in release 1.1), clock skew 40.8 ps and port skew 7.3 ps.
+Flat timing of both levels (``top-flat-repair-i``) reads +4.26 ps of setup
+at func SS and +7.33 ps of hold at FF, both modes meeting, and every own
+check passes (scan shift through all 128 chains, the four-state reset run,
+cells, pins, chains, the clock report).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.1 (``top-release-1.1``)
-     - repair (``top-repair-i1``)
+     - repair (``top-repair-i2``)
    * - setup at func SS
      - +7.31 ps
      - +4.29 ps
@@ -173,6 +184,12 @@ and the top's whole run repeated with ``--record`` (``top-repair-i2``).
    * - power, partitions counted
      - 193.6 mW
      - 194.26 mW
+   * - static drop, partitions counted
+     - 1.18%
+     - 1.17%
+   * - flat timing, setup at func SS and hold at FF
+     - +6.3 ps, +12.2 ps
+     - +4.26 ps, +7.33 ps
    * - bench ``workload``
      - latency 11, rate 100%, 28.8 cycles, 90%, 43,628 cycles
      - the same

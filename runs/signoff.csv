@@ -21,19 +21,19 @@ himachal_fc,bench_insert_interval_cycles,28.8
 himachal_fc,bench_lookup_latency_cycles,11
 himachal_fc,bench_lookup_rate_pct,100
 himachal_fc,bench_occupancy_pct,90
-himachal_fc,cell_area_um2,9675.45
+himachal_fc,cell_area_um2,9900.53
 himachal_fc,core_area_um2,198740
 himachal_fc,die_area_um2,198740
 himachal_fc,excepted_endpoints,892
 himachal_fc,exceptions,20
-himachal_fc,hold_slack_ns,0.011337
+himachal_fc,hold_slack_ns,0.007749
 himachal_fc,max_delays_ns,4.8888
 himachal_fc,period_ns,0.8888
-himachal_fc,power_mw,38.3997
-himachal_fc,setup_slack_ns,0.00731
-himachal_fc,synth_cells,51195
-himachal_fc,timed_endpoints,43552
-himachal_fc,wire_length_um,1.42597e+06
+himachal_fc,power_mw,194.259
+himachal_fc,setup_slack_ns,0.00429
+himachal_fc,synth_cells,51882
+himachal_fc,timed_endpoints,43616
+himachal_fc,wire_length_um,1.42405e+06
 himachal_fc_eco1,bench_cycles,43628
 himachal_fc_eco1,bench_insert_interval_cycles,28.8
 himachal_fc_eco1,bench_lookup_latency_cycles,11

@@ -37,7 +37,7 @@ release has been built from it yet.
 
 ## Status
 
-### Repair of release 1.1's top (in progress)
+### Repair of release 1.1's top
 
 The top is repaired for a hit lost when a ring INSTALL rewrites its key in
 place, a hit returned twice when a BITMAP read meets a learned insert's
@@ -52,15 +52,19 @@ and its ECO buffers a bare reset input and delays the clock of the last
 setup misses (run record Repair, Layouts).
 
 The figures come from the build of commit `95aa2c7` (layout run
-`top-repair-i`) and its sign-off runs with the configuration of `d6f3bea`.
+`top-repair-i`) and its sign-off runs with the configuration of `d6f3bea`;
+`make signoff` has not yet been run from a clean checkout.
 
-- Top sign-off, first whole run (`top-repair-i1`): 28 checks passed, setup
-  +4.29 ps at func SS, hold +7.75 ps at FF, power 194.26 mW with the
-  partitions counted, bench 15 of 15 and gate-level 22 of 22 runs, mutants,
-  coverage, DRC, LVS, static drop, electrical and clocks passing. `levels`
-  failed because the partition's run predated the top's RTL changes, and
-  `record` on the new cell area and power; the partition's sign-off and the
-  top's whole run with `--record` were then repeated (below).
+- SIGNOFF PASS at both levels on the repaired RTL: `hfc_bank` 29 checks
+  (`bank-repair-b`), `himachal_fc` 29 checks (`top-repair-i2`, a whole run
+  with `--record`, which wrote its figures to `runs/signoff.csv`). Sign-off
+  is the machine's `signoff` command, and only its SIGNOFF PASS counts as
+  signed off. The top reads +4.29 ps of setup at func SS and +7.75 ps of
+  hold at FF (release 1.1: +7.31 and +11.34 ps), 194.26 mW and 1.17% of
+  static drop with the partitions' 155.18 mW counted, bench 15 of 15 and
+  gate-level 22 of 22 runs, mutants 27 of 30 and 18 of 20. An earlier whole
+  run of the same layout (`top-repair-i1`) failed only `levels`, since the
+  partition's run predated the top's RTL changes, and `record`.
 - Flat timing of both levels in both modes at SS and FF meets through the
   mended gate: worst setup +4.26 ps (func SS), worst hold +7.33 ps at FF
   (release 1.1: +6.3 and +12.2 ps). The per-bank table is
