@@ -112,3 +112,4 @@ top-repair-i,himachal_fc,top-repair-g with the ECO's reset input buffer and cloc
 top-repair-i1,himachal_fc,whole sign-off of top-repair-i (SIGNOFF FAIL on levels and record alone),4.29,,7.75,,0,9900.5,51882,,,himachal_fc_repair.rst
 top-flat-repair-i,himachal_fc,flat timing of both levels on top-repair-i (func SS setup; hold at FF),4.26,,7.33,,,,,,,himachal_fc_repair.rst
 bank-repair-b,hfc_bank,whole sign-off of the partition on the repaired RTL (SIGNOFF PASS),,,,,,,,,,himachal_fc_repair.rst
+top-repair-i2,himachal_fc,whole sign-off of top-repair-i with --record after bank-repair-b (SIGNOFF PASS; 29 checks),4.29,,7.75,,0,9900.5,51882,,,himachal_fc_repair.rst
