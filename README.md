@@ -13,12 +13,12 @@ hit-bitmap reads from a 16-bit register ring.
 
 ![Routed top level: eight partitions in two rows around the band](runs/himachal_fc_routed_small.png)
 
-The routed top level of release 1.1: the north row holds table A (banks 0 to
-3, R0), the south row table B (banks 4 to 7, MX), and the band between them
-the lookup port and hashes at the west end, the ring station in the middle
-and the return chains, merge and engine at the east end. The full picture is
-`runs/himachal_fc_routed.png` (`make picture-top` on the release build of
-`90b10c8`).
+The routed top level of the repaired top (layout run `top-repair-i`, the
+build of `95aa2c7`): the north row holds table A (banks 0 to 3, R0), the
+south row table B (banks 4 to 7, MX), and the band between them the lookup
+port and hashes at the west end, the ring station in the middle and the
+return chains, merge and engine at the east end. The full picture is
+`runs/himachal_fc_routed.png` (`make picture-top`).
 
 ## Releases
 
