@@ -170,31 +170,68 @@ if {$select_n eq ""} {
   error "eco: no inverted CONTROL select"
 }
 
-# read data bit 2, inverted: the input of the response's select cell that
-# takes two pins of one group and reaches SEED_A bit 2
+# read data bit 2, inverted, where it enters the response register's load.
+# Synthesis writes that load in one of two forms:
+# - an inverter ahead of D, behind a select cell in which the read data term
+#   takes two pins of one group and reaches SEED_A bit 2; the term is the
+#   register read alone (release 1.1);
+# - an AO32 on D, (term & load) | (q & hold), whose term is a NAND2 of the
+#   other commands' data and an AO32 (read_data_n & ...) | exec_read_n;
+#   exec_read_n, on both pins of that AO32's second group, is low only while
+#   a register read loads the response, and the gate then takes it too, so
+#   that the other commands' loads keep their data.
 set response [instance {u_bridge_core.bridge_response\[2\]$_DFFE_PP_}]
-set response_inverter [driver [pin_net $response D]]
-expect_master $response_inverter INVx*
-set response_select [driver [pin_net $response_inverter A]]
+set response_load [driver [pin_net $response D]]
 set seed_bit [instance {u_config.seed_a\[2\]$_SDFFE_PP1P_}]
 set read_net ""
-foreach iterm [$response_select getITerms] {
-  set net [$iterm getNet]
-  if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
+set exec_read_n ""
+proc twin_pins {cell net} {
   set pins 0
   foreach other [$net getITerms] {
-    if {[$other getInst] eq $response_select} {
+    if {[$other getInst] eq $cell} {
       incr pins
     }
   }
-  if {$pins == 2 && [reaches $net $seed_bit 6]} {
-    set read_net $net
+  return $pins
+}
+if {[string match INVx* [master_of $response_load]]} {
+  set response_select [driver [pin_net $response_load A]]
+  foreach iterm [$response_select getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[twin_pins $response_select $net] == 2 && [reaches $net $seed_bit 6]} {
+      set read_net $net
+    }
+  }
+} else {
+  expect_master $response_load AO32x*
+  if {[pin_net $response_load A2] ne [pin_net $response_load A3]} {
+    error "eco: the response load [$response_load getName] has no common load enable on A2 and A3"
+  }
+  set response_term [driver [pin_net $response_load A1]]
+  expect_master $response_term NAND2x*
+  foreach pin {A B} {
+    set net [pin_net $response_term $pin]
+    if {[reaches $net $seed_bit 4]} {
+      if {$read_net ne ""} {
+        error "eco: both inputs of [$response_term getName] reach SEED_A bit 2"
+      }
+      set read_net $net
+    }
+  }
+  if {$read_net ne ""} {
+    set response_select [driver $read_net]
+    expect_master $response_select AO32x*
+    set exec_read_n [pin_net $response_select B1]
+    if {[pin_net $response_select B2] ne $exec_read_n || [reaches $exec_read_n $seed_bit 6]} {
+      error "eco: [$response_select getName] has no register read state term on B1 and B2"
+    }
   }
 }
 if {$read_net eq ""} {
-  error "eco: no read data term of bit 2 at [$response_select getName]"
+  error "eco: no read data term of bit 2 at [$response_load getName]"
 }
 set read_loads [functional_loads $read_net]
 
@@ -380,11 +417,19 @@ move_loads $learn_loads $gated_learn_n
 connect $learn_gate Y $gated_learn_n
 
 # read data bit 2, inverted: cleared while CONTROL is read with the bit set
-set read_gate [new_cell OA21x2_ASAP7_75t_R bypass_read_gate]
 set read_data_n [new_net read_data_2_n]
-connect $read_gate A1 $select_n
-connect $read_gate A2 $bypass_n
-connect $read_gate B $read_net
+if {$exec_read_n eq ""} {
+  set read_gate [new_cell OA21x2_ASAP7_75t_R bypass_read_gate]
+  connect $read_gate A1 $select_n
+  connect $read_gate A2 $bypass_n
+  connect $read_gate B $read_net
+} else {
+  set read_gate [new_cell OA31x2_ASAP7_75t_R bypass_read_gate]
+  connect $read_gate A1 $select_n
+  connect $read_gate A2 $bypass_n
+  connect $read_gate A3 $exec_read_n
+  connect $read_gate B1 $read_net
+}
 move_loads $read_loads $read_data_n
 connect $read_gate Y $read_data_n
 
@@ -407,13 +452,14 @@ foreach iterm $learn_loads {
 }
 lassign [mean_point [concat $learn_register $learn_targets]] x y
 lappend removed {*}[place_in_fill $learn_gate $x $y]
-lassign [mean_point [list $response_select [driver $read_net]]] x y
+lassign [mean_point [list [driver $read_net] [[lindex $read_loads 0] getInst]]] x y
 lappend removed {*}[place_in_fill $read_gate $x $y]
 global_connect
 
 # every net that gained or lost a pin is routed again; every other wire
 # stays as it was
 set touched [list $hit_net $learn_net $reset_net $hold_enable $write_enable $write_data $select_n $read_net \
+  {*}[expr {$exec_read_n eq "" ? {} : [list $exec_read_n]}] \
   [pin_net $learn_register CLK] [pin_net $learn_register SE] $bypass_n $bypass $bypass_next \
   $gated_hit_n $gated_learn_n $read_data_n]
 global_route -end_incremental

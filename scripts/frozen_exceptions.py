@@ -14,8 +14,9 @@ def read_tsv(path):
 
 
 def block(changes, nets):
-    added = [row["name"] for row in changes if row["kind"] == "cell_added"]
-    rewired = sorted({row["name"] for row in changes if row["kind"] == "cell_rewired"})
+    # names as sign-off reads them from the DEF, without the escapes
+    added = [row["name"].replace("\\", "") for row in changes if row["kind"] == "cell_added"]
+    rewired = sorted({row["name"].replace("\\", "") for row in changes if row["kind"] == "cell_rewired"})
     fillers = [row["name"] for row in changes if row["kind"] == "filler_removed"]
     planned = {row["name"].replace("\\", "") for row in changes if row["kind"] == "net_routed"}
     if not added or not rewired or not planned:

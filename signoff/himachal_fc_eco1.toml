@@ -9,15 +9,15 @@ patience = 8
 [vars]
 bank_views = "build/hfc_bank/final"
 
-# the patched RTL resynthesized, and the edited layout of release 1.1
+# the patched RTL resynthesized, and the edited layout of the repaired top
 [files]
 synth = "build/himachal_fc_eco1/synth.v"
 def = "build/himachal_fc_eco1/final.def"
 gds = "build/himachal_fc_eco1/final/himachal_fc.gds"
 
-# the routed, filled top of release 1.1. Two classes are not kept: logic,
+# the routed, filled repaired top. Two classes are not kept: logic,
 # because gating the merged hit and learn request changes the next state of
-# every register that they feed (2,367 of them, the learn queue among them),
+# every register that they feed (the learn queue among them),
 # which only a list of each register could except; and base_layers, because
 # the change places six cells where fillers stood. The netlist class keeps
 # every other cell and connection, and placement keeps every start cell in
@@ -28,7 +28,7 @@ keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "out
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 # written by scripts/frozen_exceptions.py from the change's
 # record and the DEFs; make check-eco1-exceptions compares it. The
-# 30 fillers removed under the new cells are in the record but not
+# 34 fillers removed under the new cells are in the record but not
 # here: the check counts no filler as a removed cell, and fails a name
 # that matches nothing.
 except = [
@@ -39,75 +39,147 @@ except = [
   "bypass_hit_gate",
   "bypass_learn_gate",
   "bypass_read_gate",
-  # cells whose inputs moved to the gated nets, and the scan input that the new flop now drives (6)
-  "_075210_",
-  "_080864_",
-  "rebuffer9351",
-  "remap11510",
-  "remap11542",
-  "u_config.learn_enable$_SDFFE_PP1P_",
-  # nets of the edit (16)
-  "_009555_",
-  "_009556_",
-  "_015699_",
-  "_025128_",
-  "_033424_",
-  "_045251_",
-  "_045252_",
+  # cells whose inputs moved to the gated nets, and the scan input that the new flop now drives (9)
+  "_057766_",
+  "_069117_",
+  "_075215_",
+  "_075228_",
+  "_075230_",
+  "_075231_",
+  "_076357_",
+  "rebuffer9569",
+  "u_engine.u_kick.hash_key[59]$_DFFE_PP_",
+  # nets of the edit (17)
+  "_009571_",
+  "_009572_",
+  "_015702_",
+  "_023229_",
+  "_033903_",
+  "_045193_",
+  "_045194_",
   "bypass",
   "bypass_n",
   "bypass_next",
-  "clknet_leaf_31_clock_branch3_0",
+  "clknet_leaf_76_clock_branch3_0",
   "gated_hit_n",
   "gated_learn_n",
-  "net8090",
-  "net8381",
+  "net7552",
+  "net8195",
+  "net8613",
   "read_data_2_n",
-  # nets that the router rerouted while it repaired the new wires' first violations (44)
-  "_000888_",
-  "_001779_",
-  "_002181_",
-  "_002706_",
-  "_008143_",
-  "_008921_",
-  "_014915_",
-  "_015960_",
-  "_016048_",
-  "_016061_",
-  "_023980_",
-  "_023981_",
-  "_024036_",
-  "_024076_",
-  "_024077_",
-  "_024081_",
-  "_025130_",
-  "_025132_",
-  "_031270_",
-  "_038538_",
-  "net11332",
-  "net11689",
-  "net13809",
-  "net26390",
-  "net26536",
-  "net26798",
-  "net2797",
-  "net28015",
-  "net28905",
-  "net29017",
-  "net29549",
-  "net3444",
-  "net3445",
-  "net3872",
-  "net3941",
-  "net4059",
-  "net407",
-  "net5717",
-  "net752",
-  "net774",
+  # nets that the router rerouted while it repaired the new wires' first violations (112)
+  "_000791_",
+  "_000923_",
+  "_001232_",
+  "_001375_",
+  "_002505_",
+  "_008347_",
+  "_008351_",
+  "_008352_",
+  "_008381_",
+  "_009031_",
+  "_009040_",
+  "_011967_",
+  "_015441_",
+  "_015540_",
+  "_015958_",
+  "_015977_",
+  "_016075_",
+  "_016092_",
+  "_019742_",
+  "_022309_",
+  "_022345_",
+  "_022531_",
+  "_022964_",
+  "_025147_",
+  "_027689_",
+  "_027831_",
+  "_029700_",
+  "_029778_",
+  "_029858_",
+  "_029879_",
+  "_030393_",
+  "_030394_",
+  "_030557_",
+  "_031613_",
+  "_032108_",
+  "_032111_",
+  "_034008_",
+  "_041549_",
+  "_042699_",
+  "_042700_",
+  "_049786_",
+  "_050820_",
+  "_050865_",
+  "_050887_",
+  "net11137",
+  "net11272",
+  "net11489",
+  "net11490",
+  "net11498",
+  "net11585",
+  "net11601",
+  "net11602",
+  "net11606",
+  "net11611",
+  "net11623",
+  "net11641",
+  "net11796",
+  "net13850",
+  "net27432",
+  "net27462",
+  "net27575",
+  "net27751",
+  "net27758",
+  "net27767",
+  "net27768",
+  "net27773",
+  "net27790",
+  "net27980",
+  "net27982",
+  "net28337",
+  "net29339",
+  "net29963",
+  "net30507",
+  "net30556",
+  "net30703",
+  "net31290",
+  "net31339",
+  "net412",
+  "net4158",
+  "net4270",
+  "net4279",
+  "net431",
+  "net4685",
+  "net4805",
+  "net4857",
+  "net5210",
+  "net5229",
+  "net5242",
+  "net5395",
+  "net5469",
+  "net565",
+  "net6282",
+  "net7671",
   "net7830",
-  "net9427",
-  "net9912",
-  "u_return_xbar.link_a[1242]",
+  "net7845",
+  "net7950",
+  "net8748",
+  "net8799",
+  "net901",
+  "net903",
+  "net9064",
+  "net9081",
+  "net909",
+  "net9094",
+  "net910",
+  "net9101",
+  "net920",
+  "net9467",
+  "u_return_xbar.link_a[1297]",
+  "u_return_xbar.link_a[1392]",
+  "u_return_xbar.link_a[1539]",
+  "u_return_xbar.link_a[714]",
 ]
 reason = "the cells and nets of engineering change 1, and the nets that the router rerouted while it repaired the new wires, each group named in the list's comments"
 
@@ -123,7 +195,7 @@ sdc = ["constraints/himachal_fc_shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
-# the placed partition's abstract view
+# the routed partition's views
 [[macro]]
 name = "hfc_bank"
 lef = "$bank_views/hfc_bank.lef"
@@ -162,7 +234,7 @@ reason = "its asynchronous assertion is its function, which the mutant model doe
 # rail that it covers (plan, Power grid)
 [power]
 # each partition counts with its own sign-off's power, 19.398 mW in run
-# bank-repair-a, since this version counts a hardened block by its Liberty
+# bank-repair-b, since this version counts a hardened block by its Liberty
 # view alone, which holds none
 macro_mw.hfc_bank = 19.398
 # written by scripts/bump_sources.py
@@ -333,8 +405,8 @@ reason = "scan_en is held low in functional mode, so no flop takes its scan inpu
 
 # the change's own targets: six cells added in the fill, no start cell moved
 # or removed, the nets of the change record rerouted, and slack held at
-# release 1.1's sign-off figures (setup +7.31 ps at func SS, hold +11.34 ps
-# at FF)
+# the repaired top's sign-off figures (setup +4.29 ps at func SS, hold
+# +7.75 ps at FF)
 [[goal]]
 figure = "cells_added"
 min = 6
@@ -350,12 +422,12 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 129
 
 [[goal]]
 figure = "setup_slack_ns"
-min = 0.00731
+min = 0.00429
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.011337
+min = 0.007749
