@@ -176,7 +176,7 @@ early: $(BANK)/place.odb $(BANK)/hfc_bank.lef $(TOP)/pdn.odb
 
 # every level from a clean checkout to GDS, with its whole sign-off run and
 # the own checks: the partition first, since the top reads its views, then
-# release 1.1's top, then engineering change 1 on that top's database. The
+# the top, then engineering change 1 on that top's database. The
 # own checks run whatever the sign-off's verdicts, and the target fails if
 # any sign-off or own check fails.
 .PHONY: signoff
@@ -185,7 +185,7 @@ signoff:
 	$(MAKE) -k flat-timing flat-clock top-checks check-top-clock; own=$$?; \
 	$(MAKE) signoff-eco1; eco=$$?; \
 	$(MAKE) -k check-eco1-exceptions equivalence-eco1 check-scan-record scan-record-eco1 eco1-checks flat-timing-eco1 flat-clock-eco1; eco_own=$$?; \
-	echo "signoff: release 1.1 top $$top, its own checks $$own, change 1 $$eco, its own checks $$eco_own"; \
+	echo "signoff: top $$top, its own checks $$own, change 1 $$eco, its own checks $$eco_own"; \
 	test $$top -eq 0 -a $$own -eq 0 -a $$eco -eq 0 -a $$eco_own -eq 0
 
 # pictures of the placed levels, drawn by the open tools

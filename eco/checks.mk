@@ -23,7 +23,7 @@ $(ECO1)/scan_chains.tsv: $(ECO1)/final.odb scripts/scan_chains.py scripts/check_
 scan-record-eco1: $(ECO1)/scan_chains.tsv
 	@awk -F'\t' 'FNR == 1 { next } NR == FNR { before[$$1] = $$3; next } \
 	  !($$1 in before) { print "chain " $$1 ": not in the release record"; status = 1; next } \
-	  before[$$1] != $$3 { printf "chain %s: %d flops, %s, in release 1.1; %d flops, %s, after the change\n", $$1, \
+	  before[$$1] != $$3 { printf "chain %s: %d flops, %s, in the top; %d flops, %s, after the change\n", $$1, \
 	    before[$$1], before[$$1] % 2 ? "inverting" : "not inverting", $$3, $$3 % 2 ? "inverting" : "not inverting"; changed++ } \
 	  END { print "changed chains: " changed + 0; exit status }' $(TOP)/scan_chains.tsv $<
 

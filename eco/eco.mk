@@ -1,4 +1,4 @@
-# engineering change 1, the lookup bypass, on the routed top of release 1.1:
+# engineering change 1, the lookup bypass, on the routed top:
 # the patched copy of the RTL and testbench, its synthesis for equivalence,
 # and the edit of the routed database
 
@@ -30,7 +30,7 @@ $(ECO1)/synth.v: $(ECO1)/synth.sig
 	$(call synthesize,himachal_fc,$(ECO1),constraints/himachal_fc_func.sdc,$(ECO1_RTL),hfc_bank)
 synth-eco1: $(ECO1)/synth.v
 
-# the edit on the routed, filled database of release 1.1, both timing
+# the edit on the top's routed, filled database, both timing
 # corners loaded as in the top's ECO
 ECO1_FINAL := $(ECO1)/final
 ECO1_ENV = $(LAYOUT_ENV) DESIGN_NAME=himachal_fc MAX_ROUTING_LAYER=M7 RESULTS_DIR=$(ECO1) \
@@ -71,7 +71,7 @@ $(ECO1)/flat/himachal_fc.spef: $(ECO1)/final.odb scripts/extract_layout.tcl
 	$(LAYOUT_ENV) ADDITIONAL_LEFS='$(MACRO_LEFS) $(BANK_ROUTED)/hfc_bank.lef' DEF=$(ECO1)/final.def SPEF=$@ \
 	  openroad -exit -no_init scripts/extract_layout.tcl > $(@:.spef=.log) 2>&1 || { tail -5 $(@:.spef=.log); exit 1; }
 
-# views of the changed top, one session a corner, with the release 1.1
+# views of the changed top, one session a corner, with the
 # partition's view of that corner
 ECO1_VIEWS := $(ECO1_FINAL)/himachal_fc.lef $(foreach corner,$(HANDOFF_CORNERS),$(ECO1_FINAL)/himachal_fc_$(corner).lib)
 $(ECO1)/views.sig: $(ECO1)/final.odb $(ECO1)/flat/himachal_fc.spef FORCE
@@ -90,7 +90,7 @@ views-eco1: $(ECO1_VIEWS)
 
 -include eco/checks.mk
 
-# nets whose routing differs from release 1.1's, and the frozen check's
+# nets whose routing differs from the top's, and the frozen check's
 # exceptions made from them and the change record
 $(ECO1)/changed_nets.tsv: $(ECO1)/final.odb scripts/changed_nets.py
 	python3 scripts/changed_nets.py $(TOP)/final.def $(ECO1)/final.def --out $@
@@ -121,7 +121,7 @@ signoff-eco1-timing: $(ECO1_SIGNOFF_INPUTS)
 signoff-eco1: $(ECO1_SIGNOFF_INPUTS) check-eco1-exceptions
 	signoff run -j 8 signoff/himachal_fc_eco1.toml --out $(BUILD)/signoff-eco1
 
-# hand-off of the changed top beside release 1.1's: netlist, GDS, LEF,
+# hand-off of the changed top beside the top's: netlist, GDS, LEF,
 # Liberty and SPEF at each corner, both modes' SDCs, the scan table and the
 # flat timing of both levels with the changed top
 HANDOFF_ECO1 := $(HANDOFF)/himachal_fc_eco1
@@ -147,7 +147,7 @@ handoff-eco1: $(ECO1_HANDOFF_FILES) scan-table-eco1
 handoff: handoff-eco1
 
 # the changed netlist against the resynthesized patched RTL, register by
-# register, the partitions taken as their release 1.1 slow view; it stands in
+# register, the partitions taken as their slow view; it stands in
 # for sign-off's equiv on the registers that sign-off leaves undecided
 .PHONY: equivalence-eco1 equivalence-eco1-fails
 ECO1_EQUIVALENCE_LIBS = $(LIB_FILES_SS) $(abspath $(BANK_ROUTED)/hfc_bank_SS.lib)
@@ -168,7 +168,7 @@ equivalence-eco1-fails: $(ECO1)/final.odb $(ECO1)/synth.v
 	else tail -5 $(ECO1)/bad/equivalence.log; echo "the equivalence reached no verdict on the bad copy"; exit 1; fi
 
 # after make handoff: the changed top's port groups timed flat, on its
-# netlist and through its Liberty view, as view-context does for release 1.1
+# netlist and through its Liberty view, as view-context does for the top
 .PHONY: view-context-eco1
 view-context-eco1: handoff-eco1
 	$(MAKE) view-context HANDOFF_TOP=$(HANDOFF_ECO1) VIEW_CONTEXT=$(BUILD)/view_context_eco1
