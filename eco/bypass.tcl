@@ -376,7 +376,7 @@ foreach iterm [$learn_net getITerms] {
 if {$learn_next eq ""} {
   error "eco: merged_learn is the end of its chain"
 }
-set register [new_cell SDFHx1_ASAP7_75t_R {u_config.bypass$_SDFFE_PP0P_}]
+set register [new_cell SDFHx4_ASAP7_75t_R {u_config.bypass$_SDFFE_PP0P_}]
 set bypass_n [new_net bypass_n]
 set bypass [new_net bypass]
 set bypass_next [new_net bypass_next]
@@ -388,7 +388,7 @@ connect $register QN $bypass_n
 move_loads [list $learn_next] $bypass_n
 
 # bypass <= reset & ((~enable & bypass) | (enable & data))
-set inverter [new_cell INVx2_ASAP7_75t_R bypass_inverter]
+set inverter [new_cell INVx3_ASAP7_75t_R bypass_inverter]
 connect $inverter A $bypass_n
 connect $inverter Y $bypass
 set loader [new_cell AO33x2_ASAP7_75t_R bypass_load]
@@ -433,13 +433,12 @@ if {$exec_read_n eq ""} {
 move_loads $read_loads $read_data_n
 connect $read_gate Y $read_data_n
 
-# places: the register, its inverter and load cell beside merged_learn and
-# the CONTROL bits, each gate beside the loads it drives
+# places: each gate beside the loads it drives, then the register and its
+# inverter between the hit and learn gates, and the load cell beside them.
+# The bit reaches the gates a cycle after it is loaded, so its wires to the
+# gates must be short; its write data and enable come a cycle earlier with
+# ample slack.
 set removed {}
-lassign [mean_point [list $learn_register [driver $write_enable] [$learn_next getInst]]] x y
-lappend removed {*}[place_in_fill $register $x $y]
-lappend removed {*}[place_in_fill $inverter $x $y]
-lappend removed {*}[place_in_fill $loader $x $y]
 set hit_targets {}
 foreach iterm $hit_loads {
   lappend hit_targets [$iterm getInst]
@@ -452,6 +451,10 @@ foreach iterm $learn_loads {
 }
 lassign [mean_point [concat $learn_register $learn_targets]] x y
 lappend removed {*}[place_in_fill $learn_gate $x $y]
+lassign [mean_point [list $hit_gate $learn_gate]] x y
+lappend removed {*}[place_in_fill $register $x $y]
+lappend removed {*}[place_in_fill $inverter $x $y]
+lappend removed {*}[place_in_fill $loader $x $y]
 lassign [mean_point [list [driver $read_net] [[lindex $read_loads 0] getInst]]] x y
 lappend removed {*}[place_in_fill $read_gate $x $y]
 global_connect

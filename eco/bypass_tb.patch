@@ -235,7 +235,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
        end
      endtask
  
-@@ -4073,6 +4100,614 @@
+@@ -4073,6 +4100,635 @@
        sweep(background);
      endtask
  
@@ -712,6 +712,27 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +      return key;
 +    endfunction
 +
++    // a target whose buckets no other target uses: a read that waits on
++    // another operation's lock of its bucket is not refused, so a shared
++    // bucket would hold the younger operation back until the older one is
++    // dropped
++    function automatic key_t distinct_refusal_key(input key_t others [$]);
++      key_t key;
++      hash_pair_t pair;
++      hash_pair_t other;
++      logic shared;
++      do begin
++        key = refusal_key(REFUSAL_TARGET_A, FLOOD_B_BANK);
++        pair = u_model.hash(key);
++        shared = 1'b0;
++        foreach (others[i]) begin
++          other = u_model.hash(others[i]);
++          shared |= other[9:0] == pair[9:0] || other[19:10] == pair[19:10];
++        end
++      end while (shared);
++      return key;
++    endfunction
++
 +    // one learned miss for each learned slot, taken while the bank has a
 +    // lookup every cycle, and the flood held for the given cycles after
 +    task automatic flood_learned_slots(input int cycles, ref key_t targets [$]);
@@ -721,7 +742,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
 +        flooded.push_back(refusal_key(REFUSAL_FLOOD_A, FLOOD_B_BANK));
 +      end
 +      for (int i = 0; i < LEARN_SLOTS; i++) begin
-+        targets.push_back(refusal_key(REFUSAL_TARGET_A, FLOOD_B_BANK));
++        targets.push_back(distinct_refusal_key(targets));
 +      end
 +      set_mix(flooded, 0, 1, flooded, 0);
 +      wait_cycles(8);
@@ -850,7 +871,7 @@ diff -ruN a/tb/hfc_tb.sv b/tb/hfc_tb.sv
    endclass
  
    scenario scenarios = new;
-@@ -4092,6 +4727,11 @@
+@@ -4092,6 +4748,11 @@
        "rewrite_hit": scenarios.run_rewrite_hit();
        "bitmap_move": scenarios.run_bitmap_move();
        "reset_request": scenarios.run_reset_request();

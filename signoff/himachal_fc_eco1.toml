@@ -28,7 +28,7 @@ keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "out
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 # written by scripts/frozen_exceptions.py from the change's
 # record and the DEFs; make check-eco1-exceptions compares it. The
-# 34 fillers removed under the new cells are in the record but not
+# 38 fillers removed under the new cells are in the record but not
 # here: the check counts no filler as a removed cell, and fails a name
 # that matches nothing.
 except = [
@@ -67,119 +67,151 @@ except = [
   "net8195",
   "net8613",
   "read_data_2_n",
-  # nets that the router rerouted while it repaired the new wires' first violations (112)
-  "_000791_",
-  "_000923_",
+  # nets that the router rerouted while it repaired the new wires' first violations (144)
   "_001232_",
-  "_001375_",
-  "_002505_",
-  "_008347_",
-  "_008351_",
-  "_008352_",
-  "_008381_",
-  "_009031_",
-  "_009040_",
+  "_001251_",
+  "_002127_",
+  "_002259_",
+  "_002488_",
+  "_002507_",
+  "_002780_",
+  "_002902_",
+  "_002931_",
+  "_003029_",
+  "_005463_",
+  "_008174_",
+  "_009035_",
+  "_009573_",
   "_011967_",
+  "_014149_",
+  "_014648_",
   "_015441_",
-  "_015540_",
   "_015958_",
-  "_015977_",
-  "_016075_",
-  "_016092_",
-  "_019742_",
-  "_022309_",
-  "_022345_",
-  "_022531_",
-  "_022964_",
-  "_025147_",
+  "_016035_",
+  "_016076_",
+  "_018173_",
   "_027689_",
-  "_027831_",
-  "_029700_",
   "_029778_",
-  "_029858_",
-  "_029879_",
-  "_030393_",
-  "_030394_",
-  "_030557_",
+  "_029886_",
+  "_030622_",
   "_031613_",
-  "_032108_",
-  "_032111_",
   "_034008_",
   "_041549_",
   "_042699_",
-  "_042700_",
+  "_043816_",
+  "_045451_",
+  "_047179_",
+  "_047380_",
+  "_048662_",
+  "_049335_",
   "_049786_",
+  "_050152_",
+  "_050158_",
   "_050820_",
+  "_050827_",
+  "_050837_",
   "_050865_",
-  "_050887_",
-  "net11137",
-  "net11272",
+  "net10679",
+  "net10832",
+  "net11260",
+  "net11354",
   "net11489",
-  "net11490",
-  "net11498",
+  "net11525",
+  "net11534",
+  "net11574",
   "net11585",
-  "net11601",
-  "net11602",
-  "net11606",
-  "net11611",
-  "net11623",
-  "net11641",
-  "net11796",
-  "net13850",
-  "net27432",
-  "net27462",
-  "net27575",
-  "net27751",
-  "net27758",
-  "net27767",
-  "net27768",
-  "net27773",
-  "net27790",
+  "net11604",
+  "net11610",
+  "net11817",
+  "net13936",
+  "net13954",
+  "net13957",
+  "net15663",
+  "net27209",
+  "net27383",
+  "net27395",
+  "net27438",
+  "net27606",
+  "net27729",
+  "net27746",
+  "net27747",
+  "net27824",
+  "net27825",
+  "net27890",
+  "net27902",
+  "net27922",
+  "net27932",
   "net27980",
-  "net27982",
-  "net28337",
+  "net28017",
+  "net28313",
+  "net28323",
+  "net28362",
+  "net28363",
+  "net28369",
   "net29339",
   "net29963",
-  "net30507",
-  "net30556",
-  "net30703",
-  "net31290",
-  "net31339",
-  "net412",
-  "net4158",
-  "net4270",
-  "net4279",
+  "net30203",
+  "net30204",
+  "net30558",
+  "net30950",
+  "net30966",
+  "net31389",
+  "net31433",
+  "net31434",
+  "net31455",
+  "net31476",
+  "net318",
+  "net3197",
+  "net329",
+  "net3456",
+  "net3975",
+  "net4024",
+  "net4073",
+  "net424",
+  "net4240",
   "net431",
-  "net4685",
-  "net4805",
-  "net4857",
-  "net5210",
-  "net5229",
-  "net5242",
-  "net5395",
-  "net5469",
-  "net565",
-  "net6282",
-  "net7671",
+  "net4437",
+  "net4682",
+  "net5042",
+  "net512",
+  "net5236",
+  "net529",
+  "net551",
+  "net5630",
+  "net567",
+  "net7095",
+  "net7112",
+  "net7376",
+  "net7377",
+  "net7553",
+  "net7827",
   "net7830",
-  "net7845",
+  "net7854",
+  "net7889",
   "net7950",
-  "net8748",
-  "net8799",
-  "net901",
+  "net8190",
+  "net8735",
+  "net900",
   "net903",
-  "net9064",
+  "net9067",
   "net9081",
-  "net909",
+  "net9089",
   "net9094",
-  "net910",
-  "net9101",
-  "net920",
+  "net9104",
+  "net922",
+  "net9448",
   "net9467",
-  "u_return_xbar.link_a[1297]",
-  "u_return_xbar.link_a[1392]",
-  "u_return_xbar.link_a[1539]",
-  "u_return_xbar.link_a[714]",
+  "net9595",
+  "net9690",
+  "net979",
+  "u_return_xbar.link_a[1258]",
+  "u_return_xbar.link_a[1271]",
+  "u_return_xbar.link_a[1275]",
+  "u_return_xbar.link_a[1428]",
+  "u_return_xbar.link_a[1496]",
+  "u_return_xbar.link_a[1591]",
+  "u_return_xbar.link_a[743]",
+  "u_return_xbar.link_b[1293]",
 ]
 reason = "the cells and nets of engineering change 1, and the nets that the router rerouted while it repaired the new wires, each group named in the list's comments"
 
@@ -422,7 +454,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 129
+max = 161
 
 [[goal]]
 figure = "setup_slack_ns"
