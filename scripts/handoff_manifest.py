@@ -21,6 +21,7 @@ KINDS += [
     ("*_pin_order.tsv", "pin order, the same for every placement"),
     ("*_port_budgets.tsv", "port budgets outside the partition"),
     ("*_bank_slack.rst", "each bank's request and return path slack in flat timing"),
+    ("*_scan_chains.tsv", "scan chains: clock, length, inversion, first and last flop"),
 ]
 KINDS += [(f"flat/{mode}_{corner}.tsv", f"flat timing report, {MODES[mode]}, {CORNERS[corner]}")
           for mode in MODES for corner in CORNERS]
