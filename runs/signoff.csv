@@ -39,16 +39,16 @@ himachal_fc_eco1,bench_insert_interval_cycles,28.8
 himachal_fc_eco1,bench_lookup_latency_cycles,11
 himachal_fc_eco1,bench_lookup_rate_pct,100
 himachal_fc_eco1,bench_occupancy_pct,90
-himachal_fc_eco1,cell_area_um2,9676.29
+himachal_fc_eco1,cell_area_um2,9901.6
 himachal_fc_eco1,core_area_um2,198740
 himachal_fc_eco1,die_area_um2,198740
 himachal_fc_eco1,excepted_endpoints,892
 himachal_fc_eco1,exceptions,20
-himachal_fc_eco1,hold_slack_ns,0.010648
+himachal_fc_eco1,hold_slack_ns,0.008055
 himachal_fc_eco1,max_delays_ns,4.8888
 himachal_fc_eco1,period_ns,0.8888
-himachal_fc_eco1,power_mw,38.4028
-himachal_fc_eco1,setup_slack_ns,0.006922
-himachal_fc_eco1,synth_cells,52020
-himachal_fc_eco1,timed_endpoints,43556
-himachal_fc_eco1,wire_length_um,1.40167e+06
+himachal_fc_eco1,power_mw,194.264
+himachal_fc_eco1,setup_slack_ns,0.004298
+himachal_fc_eco1,synth_cells,51197
+himachal_fc_eco1,timed_endpoints,43620
+himachal_fc_eco1,wire_length_um,1.42445e+06
