@@ -315,12 +315,12 @@ are named by their ``+test`` value and layout runs as in the run table.
        path, with an inverter and the flop's load cell. The RTL patch is
        written the same way, and equivalence with the patched RTL proves the
        edit.
-     - the change's sign-off (``top-eco1-clean-a``): ``frozen`` with
-       ``cells_added`` 6 against the planned six and ``nets_rerouted`` 60
+     - the change's sign-off (``top-eco1-release-1.2``): ``frozen`` with
+       ``cells_added`` 6 against the planned six and ``nets_rerouted`` 161
        against the change record; ``rtl`` against the patched RTL; ``equiv``
-       against the resynthesized patched RTL, with two hash registers left
-       undecided by its conflict bound and the project's equivalence run in
-       their place (run record Engineering change 1)
+       against the resynthesized patched RTL, all 9,820 registers proved,
+       with the project's own equivalence run beside it (run records
+       Engineering change 1 and Repair)
    * - E2
      - Bypass is set and software writes ``SEED_A``: ``lookup_ready`` still
        falls for the drain and the 256-address walk (about 270 cycles), so
@@ -335,7 +335,7 @@ are named by their ``+test`` value and layout runs as in the run table.
      - bench case ``bypass_seed`` in run ``bypass_resets`` (a lookup every
        cycle, ``lookup_ready`` low for the walk, results resume as bypassed
        misses with their default actions, ``CONTROL`` still 0x0005), on the
-       RTL and on the changed netlist (``top-eco1-clean-a``, bench and
+       RTL and on the changed netlist (``top-eco1-release-1.2``, bench and
        gatesim)
    * - E3
      - The final database is filled, so placing any new cell removes
@@ -345,12 +345,12 @@ are named by their ``+test`` value and layout runs as in the run table.
        rerouted.
      - medium
      - Each new cell takes the span of fill that its fillers cover exactly,
-       so only those 30 fillers go and none is added; no other instance
-       moves. The nets whose routing differs from release 1.1's are found
-       from the DEFs, and the frozen exceptions are generated from them and
-       the change record, each group with its reason (44 nets rerouted by
-       the router beside the 16 of the edit).
-     - ``frozen`` in ``top-eco1-clean-a``: ``cells_moved`` 0,
+       so only those 38 fillers go and none is added; no other instance
+       moves. The nets whose routing differs from the repaired top's are
+       found from the DEFs, and the frozen exceptions are generated from
+       them and the change record, each group with its reason (144 nets
+       rerouted by the router beside the 17 of the edit).
+     - ``frozen`` in ``top-eco1-release-1.2``: ``cells_moved`` 0,
        ``cells_removed`` 0 (the check counts no filler), placement kept;
        ``make check-eco1-exceptions`` and its failing copy
    * - E4
@@ -361,9 +361,9 @@ are named by their ``+test`` value and layout runs as in the run table.
        test would miscompare every bit of that chain.
      - low
      - The change writes its own stitch record from the changed netlist
-       (chain 98: 310 flops, not inverting), and the scan checks and the
-       hand-off scan table read it.
+       (chain 103 on the repaired top: 310 flops, not inverting), and the
+       scan checks and the hand-off scan table read it.
      - ``sim-top-scan`` and ``check-chains`` on the changed top
        (``make eco1-checks``), ``check-scan-record`` (the tracer rebuilds
-       release 1.1's record), ``scan-table-eco1`` (the hand-off table held
+       the repaired top's record), ``scan-table-eco1`` (the hand-off table held
        to the record)

@@ -763,15 +763,15 @@ Engineering change 1: lookup bypass
 -----------------------------------
 
 Release 1.2 adds the lookup bypass (``CONTROL`` bit 2, see Himachal-FC
-interface, Lookup bypass) to release 1.1 as an engineering change on its
+interface, Lookup bypass) to the repaired top as an engineering change on its
 routed, filled database. While the bit is set, every lookup is answered as a
 miss with its own default action and offers no learned miss, so a pipe keeps
 forwarding on the upstream's default actions while the cache is out of use
 for debug or while its entries are rewritten through installs and deletes.
-The partitions are not changed, and their release 1.1 views are used.
+The partitions are not changed, and their views are used.
 
-The frozen design is release 1.1: its RTL, constraints and layout scripts are
-unchanged, so make rebuilds its database, and the change is a script on that
+The frozen design is the repaired top: its RTL, constraints and layout
+scripts are unchanged by the change, so make rebuilds its database, and the change is a script on that
 database (``eco/bypass.tcl``). The RTL and testbench changes are patches in
 ``eco/`` that make applies to a copy of ``rtl/``, ``tb/`` and
 ``tests/cases/``.
@@ -798,7 +798,7 @@ the inverted nets. The scan input of the next register in each chain stays on
      - cell
      - function
    * - ``u_config.bypass$_SDFFE_PP0P_``
-     - SDFHx1_ASAP7_75t_R
+     - SDFHx4_ASAP7_75t_R
      - ``CONTROL`` bit 2, reset 0, named as synthesis names it in the patched
        RTL
    * - ``bypass_load``
@@ -806,7 +806,7 @@ the inverted nets. The scan input of the next register in each chain stays on
      - next state: reset & ((~write & bypass) | (write & data bit 2)), on the
        same write enable, hold enable and reset nets as ``CONTROL`` bit 1
    * - ``bypass_inverter``
-     - INVx2_ASAP7_75t_R
+     - INVx3_ASAP7_75t_R
      - the bit at its true value, for the load cell and the two gates
    * - ``bypass_hit_gate``
      - OR2x2_ASAP7_75t_R
@@ -816,30 +816,40 @@ the inverted nets. The scan input of the next register in each chain stays on
      - merged learn request, inverted, forced high (no learn) while the bit is
        set
    * - ``bypass_read_gate``
-     - OA21x2_ASAP7_75t_R
-     - bit 2 of the register read data, inverted: low when ``CONTROL`` is read
-       with the bit set
+     - OA31x2_ASAP7_75t_R
+     - bit 2 of the register read term, inverted: low when a register read of
+       ``CONTROL`` loads the response with the bit set
 
 The script finds each net by query and stops if the structure around it is
 not what it expects: the merge registers by name, the ``CONTROL`` write
 enable, hold enable and reset at the load cell of bit 1, the write data from
 the bridge's ``key[2]`` register, the read select from the address decode that
-the write enable shares, and the read data term as the input of the
-response's select cell that reaches ``SEED_A`` bit 2.
+the write enable shares, and the read data term in the response's load.
+Synthesis of the repaired RTL writes that load as an AO32 on the register's
+D input, whose term is a NAND2 of the other commands' data and an AO32
+``(read_data_n & ...) | exec_read_n``. The gate takes that AO32's output and
+``exec_read_n`` (low only while a register read loads the response), so the
+loads of the other commands keep their data. The form of release 1.1, an
+inverter behind a select cell, is still recognized.
 
 Placement, routing and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flop, its load cell and inverter are placed beside ``merged_learn`` and
-the other ``CONTROL`` bits, and each gate beside the loads that it drives.
+Each gate is placed beside the loads that it drives, and the flop and its
+inverter between the hit and learn gates, with the load cell beside them.
+The bit reaches the gates in the cycle after it is loaded, through paths
+that end at the learn queue. The flop's wires to the gates are therefore
+short, and the flop is an SDFHx4, since its QN also drives the read gate and
+the next scan input. Its write data and enable arrive a cycle earlier with
+ample slack.
 Each new cell takes the span of fill nearest its target whose fillers cover
 it exactly, so only those fillers are removed and no gap is left to fill
 again. Every other instance keeps its place. The nets that gained or lost a
 pin are routed by the top's ECO route (global route in incremental mode, then
 detailed route), and every other wire is kept unless the router reroutes it
 while it repairs the new wires. The change record lists the cells, fillers
-and nets, and the nets whose routing differs from release 1.1's are found
-from the two DEFs.
+and nets, and the nets whose routing differs from the repaired top's are
+found from the two DEFs.
 
 The new flop joins the top chain of ``merged_learn`` right after it, and is
 clocked from ``merged_learn``'s leaf. That chain gains one flop and, since
@@ -852,8 +862,8 @@ Sign-off of the change
 
 The change has its own sign-off configuration, ``himachal_fc_eco1``, with the
 top's locked limits, the patched RTL and testbench, the changed top's
-netlist, DEF and GDS, and the partitions' release 1.1 views. Its ``[frozen]``
-table starts from the release 1.1 DEF and keeps ports, netlist, clock tree,
+netlist, DEF and GDS, and the partitions' views. Its ``[frozen]``
+table starts from the repaired top's DEF and keeps ports, netlist, clock tree,
 placement, pins, pin order and outline. Logic is not kept, because the gates
 change the next state of every register fed by the merged hit and learn
 nets, and the base layers are not kept, because the change places six cells
@@ -861,4 +871,4 @@ in the fill. The exceptions are exactly the change record's cells and nets,
 the fillers removed under the new cells, and the nets that the router
 rerouted, each group with its reason. The change's targets are six cells
 added, none moved or removed, the recorded nets rerouted, and setup and hold
-slack at least release 1.1's.
+slack at least the repaired top's sign-off figures.

@@ -6,7 +6,9 @@ filled top of release 1.1 (plan, Engineering change 1: lookup bypass). The
 runs below were made on the release 1.1 build of ``90b10c8``, with the
 change's scripts of the commits named. Each trial rebuilt the change from
 release 1.1's ``final.odb``; the partition and the top of release 1.1 were
-not rebuilt.
+not rebuilt. Release 1.2 applies the change to the repaired top instead; its
+runs there are in the run record Repair, Engineering change 1 on the
+repaired top.
 
 Netlist edit
 ------------

@@ -113,3 +113,6 @@ top-repair-i1,himachal_fc,whole sign-off of top-repair-i (SIGNOFF FAIL on levels
 top-flat-repair-i,himachal_fc,flat timing of both levels on top-repair-i (func SS setup; hold at FF),4.26,,7.33,,,,,,,himachal_fc_repair.rst
 bank-repair-b,hfc_bank,whole sign-off of the partition on the repaired RTL (SIGNOFF PASS),,,,,,,,,,himachal_fc_repair.rst
 top-repair-i2,himachal_fc,whole sign-off of top-repair-i with --record after bank-repair-b (SIGNOFF PASS; 29 checks),4.29,,7.75,,0,9900.5,51882,,,himachal_fc_repair.rst
+top-eco1-repair-a,himachal_fc_eco1,whole sign-off of the change on top-repair-i (3005c62); stopped after gatesim failed the list run at seed 2 and own flat timing read -73.6 ps through the hit gate,,,,,,,51197,,,himachal_fc_repair.rst
+top-eco1-flat-repair-b,himachal_fc_eco1,flat timing of both levels with the change's register and inverter between the gates (af28fe8; func SS setup; hold at FF),4.27,,7.23,,,,,,,himachal_fc_repair.rst
+top-eco1-repair-b,himachal_fc_eco1,whole sign-off of the change on top-repair-i with --record (af28fe8); SIGNOFF FAIL on goals alone (three stale pending rows),4.30,,8.06,,0,9901.6,51197,,,himachal_fc_repair.rst
