@@ -11,252 +11,252 @@
    * - func
      - SS
      - bank0
-     - +8.9
-     - +180.7
-     - +13.8
-     - +335.9
+     - +6.0
+     - +174.2
+     - +12.2
+     - +341.6
    * - func
      - SS
      - bank1
-     - +75.0
-     - +259.4
-     - +122.0
-     - +189.9
+     - +95.2
+     - +276.5
+     - +124.2
+     - +202.6
    * - func
      - SS
      - bank2
-     - +124.8
-     - +223.2
-     - +321.9
-     - +107.5
+     - +93.4
+     - +224.0
+     - +273.5
+     - +108.6
    * - func
      - SS
      - bank3
-     - +9.0
-     - +187.2
-     - +222.7
-     - +107.0
+     - +6.0
+     - +200.8
+     - +193.3
+     - +106.5
    * - func
      - SS
      - bank4
-     - +6.3
-     - +174.5
-     - +16.1
-     - +376.2
+     - +5.5
+     - +179.5
+     - +15.2
+     - +337.6
    * - func
      - SS
      - bank5
-     - +54.1
-     - +246.0
-     - +147.4
-     - +223.7
+     - +96.7
+     - +256.8
+     - +169.6
+     - +213.8
    * - func
      - SS
      - bank6
-     - +106.0
-     - +214.2
-     - +322.1
-     - +109.6
+     - +5.0
+     - +245.2
+     - +276.0
+     - +108.2
    * - func
      - SS
      - bank7
-     - +7.7
-     - +193.1
-     - +176.1
-     - +106.7
+     - +5.2
+     - +195.5
+     - +221.7
+     - +116.1
    * - func
      - SS
      - whole design
-     - +6.3
-     - +26.7
+     - +4.3
+     - +37.2
      - 
      - 
    * - func
      - FF
      - bank0
-     - +360.0
-     - +78.5
-     - +400.9
-     - +180.2
+     - +373.6
+     - +78.0
+     - +378.8
+     - +186.7
    * - func
      - FF
      - bank1
-     - +424.2
-     - +134.8
-     - +470.0
-     - +102.7
+     - +454.6
+     - +132.3
+     - +449.7
+     - +105.9
    * - func
      - FF
      - bank2
-     - +455.6
-     - +114.5
-     - +585.4
-     - +50.6
+     - +435.5
+     - +117.8
+     - +562.1
+     - +47.8
    * - func
      - FF
      - bank3
-     - +367.4
-     - +90.5
-     - +523.5
-     - +47.2
+     - +361.4
+     - +79.9
+     - +444.9
+     - +47.5
    * - func
      - FF
      - bank4
-     - +366.6
-     - +75.8
-     - +392.6
-     - +200.6
+     - +371.6
+     - +75.1
+     - +401.6
+     - +194.4
    * - func
      - FF
      - bank5
-     - +423.0
-     - +114.0
-     - +471.9
-     - +114.5
+     - +447.3
+     - +133.7
+     - +477.3
+     - +109.0
    * - func
      - FF
      - bank6
-     - +449.0
-     - +111.1
-     - +568.2
-     - +49.6
+     - +345.3
+     - +115.9
+     - +571.6
+     - +47.9
    * - func
      - FF
      - bank7
-     - +377.8
-     - +91.0
-     - +494.9
-     - +48.6
+     - +352.6
+     - +72.5
+     - +472.4
+     - +53.6
    * - func
      - FF
      - whole design
-     - +138.9
-     - +12.3
+     - +136.6
+     - +7.2
      - 
      - 
    * - shift
      - SS
      - bank0
-     - +9120.1
-     - +180.7
-     - +9125.0
-     - +335.9
+     - +9117.2
+     - +174.2
+     - +9123.4
+     - +341.6
    * - shift
      - SS
      - bank1
-     - +9186.2
-     - +259.4
-     - +9233.2
-     - +189.9
+     - +9206.4
+     - +276.5
+     - +9235.4
+     - +202.6
    * - shift
      - SS
      - bank2
-     - +9236.0
-     - +223.2
-     - +9433.1
-     - +107.5
+     - +9204.6
+     - +224.0
+     - +9384.7
+     - +108.6
    * - shift
      - SS
      - bank3
-     - +9120.2
-     - +187.2
-     - +9333.9
-     - +107.0
+     - +9117.2
+     - +200.8
+     - +9304.5
+     - +106.5
    * - shift
      - SS
      - bank4
-     - +9117.5
-     - +174.5
-     - +9127.2
-     - +376.2
+     - +9116.8
+     - +179.5
+     - +9126.4
+     - +337.6
    * - shift
      - SS
      - bank5
-     - +9165.3
-     - +246.0
-     - +9258.6
-     - +223.7
+     - +9207.9
+     - +256.8
+     - +9280.8
+     - +213.8
    * - shift
      - SS
      - bank6
-     - +9217.2
-     - +214.2
-     - +9433.3
-     - +109.6
+     - +9116.2
+     - +245.2
+     - +9387.2
+     - +108.2
    * - shift
      - SS
      - bank7
-     - +9118.9
-     - +193.1
-     - +9287.3
-     - +106.7
+     - +9116.4
+     - +195.5
+     - +9332.9
+     - +116.1
    * - shift
      - SS
      - whole design
-     - +508.8
-     - +26.7
+     - +526.3
+     - +37.2
      - 
      - 
    * - shift
      - FF
      - bank0
-     - +9471.2
-     - +78.5
-     - +9512.2
-     - +180.2
+     - +9484.8
+     - +78.0
+     - +9490.0
+     - +186.7
    * - shift
      - FF
      - bank1
-     - +9535.4
-     - +134.8
-     - +9581.2
-     - +102.7
+     - +9565.8
+     - +132.3
+     - +9560.9
+     - +105.9
    * - shift
      - FF
      - bank2
-     - +9566.9
-     - +114.5
-     - +9696.6
-     - +50.6
+     - +9546.7
+     - +117.8
+     - +9673.3
+     - +47.8
    * - shift
      - FF
      - bank3
-     - +9478.6
-     - +90.5
-     - +9634.7
-     - +47.2
+     - +9472.6
+     - +79.9
+     - +9556.1
+     - +47.5
    * - shift
      - FF
      - bank4
-     - +9477.8
-     - +75.8
-     - +9503.8
-     - +200.6
+     - +9482.8
+     - +75.1
+     - +9512.9
+     - +194.4
    * - shift
      - FF
      - bank5
-     - +9534.2
-     - +114.0
-     - +9583.1
-     - +114.5
+     - +9558.5
+     - +133.7
+     - +9588.5
+     - +109.0
    * - shift
      - FF
      - bank6
-     - +9560.2
-     - +111.1
-     - +9679.4
-     - +49.6
+     - +9456.5
+     - +115.9
+     - +9682.8
+     - +47.9
    * - shift
      - FF
      - bank7
-     - +9489.0
-     - +91.0
-     - +9606.1
-     - +48.6
+     - +9463.8
+     - +72.5
+     - +9583.6
+     - +53.6
    * - shift
      - FF
      - whole design
-     - +706.1
-     - +12.3
+     - +714.4
+     - +7.2
      - 
      - 

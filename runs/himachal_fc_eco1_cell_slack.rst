@@ -9,51 +9,51 @@
      - setup FF (ps)
      - hold FF (ps)
    * - ``u_config.bypass$_SDFFE_PP0P_``
-     - SDFHx1_ASAP7_75t_R
+     - SDFHx4_ASAP7_75t_R
      - launch
-     - +16.0
-     - +103.0
-     - +424.6
-     - +42.1
+     - +41.0
+     - +98.3
+     - +454.6
+     - +45.1
    * - ``u_config.bypass$_SDFFE_PP0P_``
-     - SDFHx1_ASAP7_75t_R
+     - SDFHx4_ASAP7_75t_R
      - capture
-     - +236.0
-     - +139.4
-     - +543.4
-     - +56.8
+     - +52.8
+     - +139.2
+     - +483.6
+     - +73.0
    * - ``bypass_inverter``
-     - INVx2_ASAP7_75t_R
+     - INVx3_ASAP7_75t_R
      - through
-     - +16.0
-     - +239.3
-     - +424.6
-     - +97.7
+     - +41.0
+     - +176.9
+     - +454.6
+     - +76.3
    * - ``bypass_load``
      - AO33x2_ASAP7_75t_R
      - through
-     - +236.0
-     - +139.4
-     - +543.4
-     - +56.8
+     - +52.8
+     - +139.2
+     - +483.6
+     - +73.0
    * - ``bypass_hit_gate``
      - OR2x2_ASAP7_75t_R
      - through
-     - +16.0
-     - +172.0
-     - +431.0
-     - +79.8
+     - +41.0
+     - +141.1
+     - +454.6
+     - +63.4
    * - ``bypass_learn_gate``
      - OR2x2_ASAP7_75t_R
      - through
-     - +17.2
-     - +250.4
-     - +424.6
-     - +134.4
+     - +59.6
+     - +262.2
+     - +460.1
+     - +125.9
    * - ``bypass_read_gate``
-     - OA21x2_ASAP7_75t_R
+     - OA31x2_ASAP7_75t_R
      - through
-     - +166.1
-     - +147.5
-     - +510.4
-     - +62.9
+     - +203.2
+     - +204.1
+     - +539.4
+     - +102.7
