@@ -9,34 +9,85 @@ them. Ports and protocols are specified in the Himachal-FC interface, and the
 floorplan, clocking and budgets are derived in the Himachal-FC design plan.
 
 Every figure below names the run that produced it, as in the run table. The
-layouts are those of release 1.1 (commit ``90b10c8``), built by one
-``make signoff`` from a clean checkout. The partition run
-``bank-release-1.1`` and the top run ``top-release-1.1`` gave SIGNOFF PASS.
-Flat timing of both levels on that layout is run ``top-flat-1.1``, and the
-views and the timing through them are run ``top-views-1.1``. Release 1.1
-changed the top's clock distribution and ECO alone: the partition, the
-top's floorplan, placement and pins are those of release 1.0, and figures
-of those parts that name a release 1.0 run hold for release 1.1 unchanged.
-The sign-off's DRC, LVS and equivalence checks cover part of each level, as
-the last section states. What remains open is listed there.
+layouts are those of release 1.2 (commit ``53172e8``), built by one
+``make signoff`` and one ``make handoff`` from a clean checkout. Release 1.2
+delivers the repaired top and the same top with engineering change 1. The
+partition run ``bank-release-1.2`` and the top run ``top-release-1.2`` gave
+SIGNOFF PASS, and so did the change's run ``top-eco1-release-1.2``. Flat
+timing of both levels on the repaired top is run ``top-flat-1.2``, its own checks are run ``top-checks-1.2``, and its views
+and the timing through them are run ``top-views-1.2``. The runs
+``top-eco1-flat-1.2``, ``top-eco1-checks-1.2`` and ``top-eco1-views-1.2``
+are the same for the change's top. The partition is release 1.1's, which is
+release 1.0's, and the top keeps release 1.0's floorplan, outline and pins.
+Figures of those parts that name a release 1.0 or 1.1 run hold for release
+1.2 unchanged. The sign-off's DRC, LVS and equivalence checks cover part of
+each level, as the last section states. What remains open is listed there.
 
-Release 1.2: engineering change 1
----------------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds the lookup bypass, ``CONTROL`` bit 2, to the release 1.1
-top by an engineering change on its routed database (Himachal-FC interface,
-Lookup bypass; plan, Engineering change 1: lookup bypass). While the bit is
-set, every lookup still has its result 11 cycles later, as a miss with its
-own default action and no learn. The bit resets to 0 with the core reset, so
-a chip that never writes it sees release 1.1's function. ``CONTROL`` keeps
-its reset value 0x0001.
+Release 1.2 repairs three faults in the function of release 1.1's top and
+two in its sign-off. The top was laid out again from its repaired RTL,
+starting from synthesis, and not changed by an ECO on release 1.1's
+database. The partition's RTL, layout, views and pins are those of release
+1.1.
 
-The change's views are built by ``make handoff`` into
-``build/handoff/himachal_fc_eco1/`` with the same file names and kinds as
-the top's views of release 1.1 (netlist, GDS, LEF, Liberty and SPEF at each
-corner, both SDCs, the per-bank flat slack and flat reports), and the
-partition's views are those of release 1.1. The LEF, pins, outline and port
-budgets do not change. The folder also holds ``himachal_fc_scan_chains.tsv``,
+.. list-table:: Repairs in release 1.2
+   :header-rows: 1
+
+   * - fault in release 1.1
+     - repair
+   * - A hit that lands while a ring INSTALL rewrites its key in place is
+       lost.
+     - The ring slot's snoop record is ORed across the WRITE grant.
+   * - A BITMAP read that meets a learned insert's move returns one hit
+       twice.
+     - Each request port holds a BITMAP back while an operation holds a
+       lock on a bucket of its word, or has a READ of one on its way
+       (Himachal-FC interface, Hit bitmap).
+   * - A lookup can be taken at the first ``clk`` edge after ``rst_n``
+       falls.
+     - ``lookup_ready`` is the ready register ANDed with the core's
+       synchronized reset, which is asserted asynchronously. No lookup is
+       taken while ``rst_n`` is low (Himachal-FC interface, Lookup timing).
+   * - The flat timing tables pass reports with negative slack.
+     - They fail on any negative setup or hold figure.
+   * - The top's power and static drop count no power in the partitions.
+     - The top's sign-off counts each partition at the partition's own
+       sign-off power (see `Power`_).
+
+The top's layout flow changed in three places. Each bank's engine opcode is
+held in a register of its own, and no decode follows the wires across the
+band. The ECO places a BUFx2 at each reset input whose loads are not all
+buffers (``rst_n`` in release 1.2). Where sizing does not close the last
+setup misses, the ECO delays the capture register's clock by a BUFx2 on its
+clock pin, provided the register's own paths keep 35 ps of setup at SS and
+20 ps of hold at FF (``eng_entry[66]`` of both engine ports in release 1.2).
+
+Engineering change 1
+~~~~~~~~~~~~~~~~~~~~
+
+Engineering change 1 adds the lookup bypass, ``CONTROL`` bit 2, to the
+repaired top by an ECO on its routed database (Himachal-FC interface, Lookup
+bypass; Himachal-FC design plan, Engineering change 1: lookup bypass). While
+the bit is set, every lookup still has its result 11 cycles later, as a miss
+with its own default action and no learn. The bit resets to 0 with the core
+reset, and a chip that never writes it sees the repaired top's function.
+``CONTROL`` keeps its reset value 0x0001.
+
+The ECO adds six cells in place of 38 fillers: the bit's scan flop
+(SDFHx4), an inverter (INVx3), the flop's load cell (AO33), two OR2 gates on
+the merged hit and the merged learn request, and an OA31 gate that reads the
+bit into bit 2 of the response's register-read term. Nine existing cells are
+rewired. The edit touches 17 nets, and the router rerouted 144 other nets
+beside the new wires, 161 in the frozen check. The bit's flop is stitched
+into scan chain 103 (see `Scan`_).
+
+The repaired top is delivered in ``build/handoff/himachal_fc/`` and the
+change's top in ``build/handoff/himachal_fc_eco1/``, with the same file names
+and kinds (see `Views`_). Both folders go with the partition's views of
+release 1.1. The LEF, pins, outline, SDCs and port budgets of the two tops
+are the same. The change's folder also holds ``himachal_fc_scan_chains.tsv``,
 the scan table of all 128 chains (clock, length, inversion, first and last
 flop), written from the changed netlist's stitch record.
 
@@ -44,44 +95,61 @@ flop), written from the changed netlist's stitch record.
    :header-rows: 1
 
    * - item
-     - release 1.1
-     - release 1.2
+     - repaired top
+     - with the change
      - run
-   * - cells of the top
-     - 51,195 logic cells
-     - six more (one scan flop, five gates), in place of 30 fillers
-     - ``top-eco1-clean-a``
-   * - scan chain 98 (``clk``)
+   * - cells placed in the top
+     - 68,658
+     - 68,664, six more in place of 38 fillers
+     - ``top-release-1.2``, ``top-eco1-release-1.2``
+   * - scan chain 103 (``clk``)
      - 309 flops, inverting
      - 310 flops, not inverting
-     - ``top-eco1-checks``
+     - ``top-checks-1.2``, ``top-eco1-checks-1.2``
+   * - sign-off, worst setup at func SS and hold at FF
+     - +4.29 and +7.75 ps
+     - +4.30 and +8.06 ps
+     - ``top-release-1.2``, ``top-eco1-release-1.2``
    * - flat timing of both levels, worst setup at func SS and hold at FF
-     - +6.27 and +12.22 ps
-     - +6.27 and +12.31 ps
-     - ``top-eco1-flat``
-   * - power at TT on the workload, the top's own cells (the partitions
-       add 19.4 mW each)
-     - 38.400 mW
-     - 38.403 mW
-     - ``top-record-1.2a``, ``top-eco1-clean-a``
+     - +4.26 and +7.33 ps
+     - +4.27 and +7.23 ps
+     - ``top-flat-1.2``, ``top-eco1-flat-1.2``
+   * - power at TT on the workload, the top's own cells (the partitions'
+       power comes on top, see `Power`_)
+     - 39.075 mW
+     - 39.080 mW
+     - ``top-release-1.2``, ``top-eco1-release-1.2``
+   * - static drop, VDD and VSS
+     - 1.17% and 1.15%
+     - 1.17% and 1.15%
+     - ``top-release-1.2``, ``top-eco1-release-1.2``
    * - the new paths' worst setup at func SS and hold at FF
      -
-     - +16.0 ps (bypass flop to the learn queue) and +42.1 ps (the flop's
+     - +41.0 ps (bypass flop to the learn queue) and +45.1 ps (the flop's
        scan output into the next scan input)
-     - ``top-eco1-flat``
+     - ``top-eco1-flat-1.2``
+
+The change's sign-off holds the repaired top's sign-off slack as its goals
+and meets them. Its equivalence check proves the next states of all 9,820
+registers of the changed netlist equal to the patched RTL resynthesized
+(``top-eco1-release-1.2``). In flat timing every bank figure lies within
+2.3 ps of the repaired top's (``top-eco1-flat-1.2``). The change's own clock
+report reads 9,601 ``clk`` registers and every figure within 0.4 ps of the
+repaired top's at SS, TT and FF (``top-eco1-checks-1.2``).
 
 Views
 -----
 
 ``make handoff`` builds the views of both levels from the routed layouts into
-``build/handoff/``, with one folder for each level, and writes
-``build/handoff/MANIFEST`` with the size and SHA-256 checksum of each of the
-29 files. The pin order and port budgets are also committed under
+``build/handoff/``, with one folder for each level and one for the change's
+top, and writes ``build/handoff/MANIFEST`` with the size and SHA-256 checksum
+of each of the 46 files. The folder ``himachal_fc_eco1/`` holds the change's
+top under the names of ``himachal_fc/`` below, and its scan table. The pin order and port budgets are also committed under
 ``handoff/``, and ``make handoff`` fails if a rebuilt copy differs from the
 committed one. In the table, ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
 ``<mode>`` is ``func`` or ``shift``.
 
-.. list-table:: Hand-off files of release 1.1
+.. list-table:: Hand-off files of release 1.2
    :header-rows: 1
 
    * - files
@@ -130,7 +198,12 @@ committed one. In the table, ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
        ``himachal_fc/flat/<mode>_FF.tsv``
      - flat timing reports
      - worst setup and hold of the whole design and of each bank's paths,
-       at SS and FF
+       at SS and FF. The change's ``func`` reports add the worst paths
+       through each new cell.
+   * - ``himachal_fc_eco1/himachal_fc_scan_chains.tsv``
+     - scan table
+     - clock, length, inversion, first and last flop of each of the change's
+       128 chains
 
 The partition's Liberty views keep the 5% on-chip variation derates in their
 setup and hold tables only, and their clock-to-output and clock tree tables
@@ -284,13 +357,13 @@ column, so every path between the levels and every port path shares the
 trunk down to the node where its two clock paths part. The top's registers
 are balanced to the partitions' registers, whose arrival is that of the
 partition's clock pin plus the partition's insertion delay as flat timing
-reads it in place (221.8 ps at SS, 122.7 ps at FF).
+reads it in place (221.8 ps at SS, 122.7 ps at FF, ``top-flat-1.2``).
 
 The top's figures come from its own clock report (``check-top-clock``) on
-``top-release-1.1``, which adds the partition's insertion delay from its own
-clock report, and the partition's from ``check-bank-clock`` on
-``bank-release-1.1``. Arrivals are in ps from the clock pin of the level,
-midway between early and late.
+the repaired top, run ``top-checks-1.2``, which adds the partition's
+insertion delay from its own clock report. The partition's come from
+``check-bank-clock`` on ``bank-release-1.1``. Arrivals are in ps from the
+clock pin of the level, midway between early and late.
 
 .. list-table:: Insertion delay and skew (ps)
    :header-rows: 1
@@ -301,45 +374,45 @@ midway between early and late.
      - TT
      - FF
    * - top
-     - ``clk`` registers (9,584), mean and range
-     - 552.2 (537.9 to 558.2)
-     - 393.8 (385.0 to 398.3)
-     - 303.9 (297.5 to 310.0)
+     - ``clk`` registers (9,600), mean and range
+     - 558.3 (547.0 to 591.2)
+     - 399.0 (388.6 to 422.3)
+     - 308.5 (298.1 to 326.2)
    * - top
      - ``clk`` skew
-     - 20.3
-     - 13.3
-     - 12.6
+     - 44.2
+     - 33.7
+     - 28.1
    * - top
      - ``ring_clk`` registers (219), mean and skew
-     - 207.1, 2.6
-     - 155.0, 2.4
-     - 123.9, 2.3
+     - 198.3, 2.2
+     - 146.5, 2.3
+     - 116.2, 2.4
    * - top
      - partition clock pins (8), range
-     - 321.1 to 336.6
-     - 230.9 to 242.2
-     - 180.1 to 188.8
+     - 327.1 to 341.9
+     - 235.2 to 246.1
+     - 183.7 to 192.0
    * - top
      - partitions' registers (pin mean plus the partition's insertion)
-     - 550.0
-     - 393.9
-     - 305.9
+     - 555.0
+     - 397.3
+     - 308.6
    * - top
      - top registers minus partitions' registers
-     - +2.2
-     - -0.1
-     - -1.9
+     - +3.3
+     - +1.7
+     - 0.0
    * - top
      - port registers of the lookup and result ports (167), mean and range
-     - 548.6 (546.6 to 556.6)
-     - 393.7 (391.5 to 397.2)
-     - 305.4 (303.0 to 309.0)
+     - 554.2 (549.2 to 561.4)
+     - 397.5 (392.6 to 399.5)
+     - 308.6 (302.3 to 311.0)
    * - top
      - port register farthest from the port registers' mean (at most 30)
-     - 8.0
-     - 3.6
-     - 3.6
+     - 7.3
+     - 5.0
+     - 6.3
    * - partition
      - registers (4,452), mean and range
      - 221.8 (214.2 to 226.3)
@@ -356,17 +429,22 @@ midway between early and late.
      - 195.2 to 198.5
      - 147.7 to 150.9
 
-Flat timing of both levels (``make flat-clock`` on ``top-release-1.1``)
-gives the balance that the plan asks for: the top's registers lie 0.6 ps
-after the partitions' registers at SS and 3.0 ps before them at FF, against
+The upper end of the ``clk`` range is set by the two ``eng_entry[66]`` registers
+whose clock the ECO delays (see `Release 1.2`_). In sign-off's timing at SS
+they arrive at 593.0 and 595.1 ps, and every other ``clk`` register by
+567.6 ps (``top-release-1.2``).
+
+Flat timing of both levels (``make flat-clock``, run ``top-flat-1.2``)
+gives the balance that the plan asks for: the top's registers lie 1.4 ps
+after the partitions' registers at SS and 1.8 ps before them at FF, against
 at most 10 ps.
 
-The top's sign-off reads a ``clk`` latency of 552.5 ps and a skew of
-21.2 ps at SS (``top-release-1.1b``, whose clock network release 1.1
-keeps), and a port skew, the distance of the farthest lookup or result port
-register from the budgets' mean arrival, of 4.8 ps (``top-release-1.1``),
-within its bar of 44.4 ps (5% of the period). The own report
-measures from the port registers' own mean instead, so its figures differ.
+The top's sign-off reads a ``clk`` latency of 563.1 ps and a skew of
+40.8 ps at SS, and a port skew, the distance of the farthest lookup or
+result port register from the budgets' mean arrival, of 6.6 ps at func SS
+(``top-release-1.2``), within its bar of 44.4 ps (5% of the period). The
+own report measures from the port registers' own mean instead, so its
+figures differ.
 
 Port budgets
 ------------
@@ -444,8 +522,8 @@ the reference register of its budgets is one of the top's own. In flat
 timing of both levels the reference is the register nearest the mean of
 both levels, which can lie in either. Every reference shares the trunk with
 the port registers down to ``trunk_middle``, and the budgets count on that
-common path alone. Output paths get its credit (26.8 ps at SS, 14.5 ps at
-FF). Input paths get none in either analysis, because the timer does not
+common path alone. Output paths get its credit (27.6 ps at SS, 15.1 ps at
+FF, ``top-flat-1.2``). Input paths get none in either analysis, because the timer does not
 credit the common path of an input delay's reference pin.
 
 The top's ECO pads each core output until its hold, with the credit of
@@ -466,27 +544,28 @@ extract with the kit's via resistance.
    * - partition sign-off
      - +45.9
      - +12.7 (FF)
-     - ``bank-release-1.1``
+     - ``bank-release-1.2``
    * - top sign-off, partitions as views
-     - +7.3 (TT +98.3, FF +142.7), lookup inputs
-     - +11.3 (FF; TT +23.3, SS +37.8), lookup inputs
-     - ``top-release-1.1``
+     - +4.3 (TT +95.2, FF +138.1), ``u_engine.dropped[6]`` into
+       ``eng_entry[96]`` of engine port 1
+     - +7.7 (FF; TT +19.8, SS +37.7), lookup inputs
+     - ``top-release-1.2``
    * - top sign-off, shift mode
-     - +508.8
-     - +11.3 (FF)
-     - ``top-release-1.1``
+     - +526.3
+     - +7.7 (FF)
+     - ``top-release-1.2``
    * - flat, whole design
-     - +6.3 (bank 4 request path)
-     - +12.2 (FF, SS +26.7), lookup inputs
-     - ``top-flat-1.1``
+     - +4.3 (``eng_entry[96]`` of engine port 1)
+     - +7.3 (FF, SS +37.2), core outputs
+     - ``top-flat-1.2``
    * - flat, worst bank request path
-     - +6.3 (bank 4)
-     - +75.8 (bank 4, FF)
-     - ``top-flat-1.1``
+     - +4.8 (bank 6)
+     - +72.5 (bank 7, FF)
+     - ``top-flat-1.2``
    * - flat, worst bank return path
-     - +13.8 (bank 0)
-     - +47.2 (bank 3, FF)
-     - ``top-flat-1.1``
+     - +11.9 (bank 0)
+     - +47.5 (bank 3, FF)
+     - ``top-flat-1.2``
 
 Setup is that of mode ``func`` except in the shift row. Flat timing runs at
 SS and FF only.
@@ -505,53 +584,60 @@ delay of an input and taken off the ``-max`` delay of an output. The
 arrivals below are those of the register that ``at_mean_arrival`` picks when
 the top's netlist is timed with its SPEF and the partition's views, from the
 clock's edge at the port with the SDC's driving cell. They are the same in
-both modes.
+both modes. The change's top has arrivals of its own for ``clk``.
 
-.. list-table:: Reference register arrivals (ps, ``top-views-1.1``)
+.. list-table:: Reference register arrivals (ps, ``top-views-1.2`` and ``top-eco1-views-1.2``)
    :header-rows: 1
 
    * - clock
      - SS, early and late
      - TT, early and late
      - FF, early and late
-   * - ``clk``
-     - 512.29, 592.55
-     - 368.64, 424.30
-     - 286.38, 328.94
-   * - ``ring_clk``
-     - 190.22, 221.58
-     - 142.90, 165.56
-     - 114.38, 132.13
+   * - ``clk``, repaired top
+     - 522.87, 603.18
+     - 376.22, 434.47
+     - 293.10, 336.97
+   * - ``clk``, with the change
+     - 523.59, 603.14
+     - 377.30, 433.88
+     - 293.66, 336.84
+   * - ``ring_clk``, both tops
+     - 181.92, 213.08
+     - 134.90, 157.10
+     - 107.29, 124.38
 
 Timed in this way in a chip-level wrapper, the Liberty view gives the worst
-setup and hold slack of every lookup and ring input group within 2.2 ps of
-the top's netlist with its SPEF, at SS, TT and FF (run record Top views
-against flat timing). It reads the outputs up to 55 ps worse than the
-netlist does, because a session that sees the top's registers credits back
-the clock path that the reference register shares with the output's
-register. A chip's capture registers share no clock path inside the top
-with the top's registers, so the view's output figures are the ones that
-hold at the chip. With these budgets the view reads -15.1 ps of setup on
-the core outputs at func SS and -2.5 ps of hold on ``lookup_ready`` at FF,
-where flat timing of both levels on the delivered SPEF reads +26.0 and
-+8.6 ps. The top's ECO pads the outputs' hold with the credit of
-``trunk_middle`` counted, which the view cannot give. A chip that times the
-top as its Liberty cell must allow for that credit in its own budgets, or
-time the top's netlist with its SPEF and the partition's views, which meet.
+setup and hold slack of every lookup and ring input group within 2.6 ps of
+the top's netlist with its SPEF, at SS, TT and FF (``top-views-1.2``). It
+reads the outputs up to 49 ps worse than the netlist does, because a
+session that sees the top's registers credits back the clock path that the
+reference register shares with the output's register. A chip's capture
+registers share no clock path inside the top with the top's registers, so
+the view's output figures are the ones that hold at the chip. With these
+budgets the view reads +1.7 ps of setup on the core outputs at func SS and
+-5.4 ps of hold on ``result_valid`` at FF (-3.1 ps at SS, -4.6 ps at TT),
+where flat timing of both levels on the delivered SPEF, in the same run,
+reads +33.3 and +17.7 ps. The change's views read +2.1 and -5.0 ps there, against +32.4 and
++17.3 ps flat (``top-eco1-views-1.2``). The top's ECO pads the outputs' hold
+with the credit of ``trunk_middle`` counted, which the view cannot give. A
+chip that times the top as its Liberty cell must allow for that credit in
+its own budgets, or time the top's netlist with its SPEF and the
+partition's views, which meet.
 
 Two parts of the top cannot be timed through its Liberty view:
 
 * Resets. The view writes ``rst_n`` and ``ring_rst_n`` as ordinary setup
   checks against their clocks, with the clock latency inside taken off, and
-  reads them 110 to 479 ps looser than flat timing. In flat timing the path
-  from each pin, with no delay outside, has at least 779.8 ps (``rst_n``)
-  and 3,863.7 ps (``ring_rst_n``) of slack at SS, TT and FF (``top-views-1.1``). The chip's own
-  path from its reset source to the pin must take less than that.
+  reads them 105 to 496 ps looser than flat timing. In flat timing the path
+  from each pin, with no delay outside, has at least 873.8 ps (``rst_n``)
+  and 3,875.9 ps (``ring_rst_n``) of slack at SS, TT and FF
+  (``top-views-1.2``). The chip's own path from its reset source to the pin
+  must take less than that.
 * Scan inputs in ``shift``. The views are written in ``func``, where every
   path from ``scan_in`` is false, and the view has no arc on any
   ``scan_in`` pin. A chip must time the shift mode on the top's netlist
   with its SPEF and the partition's views, which differs from flat timing
-  there only by the reference register of the budgets (up to 3.5 ps).
+  there only by the reference register of the budgets (up to 2.1 ps).
 
 The Liberty writer leaves out every exception given with ``-to`` or
 ``-through``, and the views hold the ``func`` mode's case analysis without
@@ -680,18 +766,22 @@ sign-off configuration of the top holds these points, as
      - 0.43% (3.0 mV)
      - 0.43% (3.0 mV)
      - 1.0%
-     - ``bank-release-1.1``
+     - ``bank-release-1.2``
    * - top, ideal supplies at the bump feed points
-     - 193.6 mW (38.4 mW in the top's own cells)
-     - 1.18% (8.2 mV)
-     - 1.13% (7.9 mV)
+     - 194.3 mW (39.1 mW in the top's own cells)
+     - 1.17% (8.2 mV)
+     - 1.15% (8.0 mV)
      - 2.0%
-     - ``top-release-1.1``
+     - ``top-release-1.2``
 
-In ``top-release-1.0`` the partitions' supply pins lie 3.8 to 4.3 mV down on
+The partition's views carry no power. The top's sign-off counts each
+partition at 19.398 mW, the partition's own sign-off figure
+(``power.macro_mw.hfc_bank`` in the top's sign-off configuration), in its
+power and in the static drop. In
+``top-release-1.2`` the partitions' supply pins lie 3.8 to 4.3 mV down on
 VDD and 5.2 to 6.4 mV up on VSS. The worst points are clock buffers in the
-band near the engine at the east end. The package and the chip's grid above
-M9 are not in these figures.
+band toward the east end. The package and the chip's grid above M9 are not
+in these figures.
 
 Resets
 ------
@@ -705,7 +795,7 @@ falls, as ``ring_rst_n`` holds the ring outputs. The register behind
 ``lookup_ready`` is masked while it may be metastable, because that output
 reaches it at a time unrelated to ``clk``. The SDCs bound the assertion
 path to one period of the clock and have no hold check on it (recovery slack
-+774.5 ps at func SS, ``top-release-1.0``). The synchronized core reset
++873.8 ps at func SS, ``top-release-1.2``). The synchronized core reset
 reaches all eight partitions and the top's units through a register tree of
 equal depth, so they leave reset in the same cycle. The partition's
 ``rst_n`` is synchronous and comes only from that tree.
@@ -723,7 +813,7 @@ ports.
      - falls with ``rst_n``, without a ``clk`` edge, and stays low at every
        ``clk`` edge while ``rst_n`` is low. It rises at the edge after the
        table clear ends in all eight banks (266 cycles after ``rst_n``
-       rises, ``sim-top-reset`` on ``top-release-1.0``)
+       rises, ``sim-top-reset`` in ``top-checks-1.2``)
      - unchanged
    * - ``result_*``
      - the lookup pipeline is cleared. Results of requests taken before
@@ -765,7 +855,9 @@ each partition 12 on ``scan_in[11:0]`` and ``scan_out[11:0]``. Top chain
 ``12 * b + c`` is chain ``c`` of bank ``b`` and passes straight through the
 top. The ASAP7 scan flop drives the next scan input from its inverted output,
 so a chain of odd length returns its input inverted. The figures come from
-``check-chains`` and ``sim-top-scan`` on ``top-release-1.0``.
+``check-chains`` and ``sim-top-scan`` on the repaired top (``top-checks-1.2``)
+and on the change's top (``top-eco1-checks-1.2``), which also wrote the
+change's stitch record and scan table.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -780,12 +872,17 @@ so a chain of odd length returns its input inverted. The figures come from
      - ``clk``
      - 371
      - yes
-   * - 96 to 126 but 106, 116 and 126, and in release 1.2 also 98
+   * - 96, 98, 101, 106, 108, 111, 114, 116, 119, 121 and 124
      - the top's own
      - ``clk``
      - 309
      - yes
-   * - 106, 116, 126, and in release 1.2 also 98
+   * - 103
+     - the top's own, and the bypass flop with the change
+     - ``clk``
+     - 309, and 310 with the change
+     - yes, and no with the change
+   * - the other 19 chains from 97 to 126
      - the top's own
      - ``clk``
      - 310
@@ -796,12 +893,14 @@ so a chain of odd length returns its input inverted. The figures come from
      - 217
      - yes
 
-The chains hold 45,415 flops in release 1.1 and 45,416 in release 1.2
-(``top-eco1-checks``), none longer than the limit of 400. In release 1.2
-the bypass flop sits in chain 98 right after ``u_merge.merged_learn``. Every chain
-holds flops of one clock. Chain 127 is shifted by ``ring_clk`` and the others
-by ``clk``. The first stages of the three bridge synchronizers lie
-inside chains 97 and 127, and no chain ends on one.
+The chains hold 45,431 flops in the repaired top and 45,432 with the change,
+none longer than the limit of 400. Of the 128 chains, 109 invert in the
+repaired top and 108 with the change. The bypass flop sits in chain 103
+right after ``u_merge.merged_learn`` and drives the scan input of
+``u_engine.u_kick.hash_key[59]``. Every chain holds flops of one clock.
+Chain 127 is shifted by ``ring_clk`` and the others by ``clk``. The first
+stages of the three bridge synchronizers lie inside chains 97 and 127, and
+no chain ends on one.
 
 Estimates on the SRAM model
 ---------------------------
@@ -825,11 +924,11 @@ layout. The figures that rest on it are estimates.
      - 2.0 mW a macro in the workload, the macro's gated Liberty power
        (1.292 mW on average in ``bank-release-1.0``) plus 0.707 mW added
        in the partition's sign-off configuration
-     - partition 19.4 mW (``bank-release-1.1``), top 193.6 mW
-       (``top-release-1.1``)
+     - partition 19.4 mW (``bank-release-1.2``), top 194.3 mW
+       (``top-release-1.2``)
    * - static drop
      - the powers above
-     - partition 0.43%, top 1.18% (VDD) and 1.13% (VSS)
+     - partition 0.43%, top 1.17% (VDD) and 1.15% (VSS)
    * - layout
      - an empty cell in both GDS files, which DRC and LVS see as its LEF
        pins
@@ -847,66 +946,51 @@ Open items
      - cause
      - run
    * - hand-off views
-     - through the top's Liberty view with the delivered budgets,
-       -15.1 ps of setup on the core outputs at func SS and -2.5 ps of hold on
-       ``lookup_ready`` at FF; flat timing of both levels on the delivered
-       SPEF reads +26.0 and +8.6 ps there
+     - through the top's Liberty view with the delivered budgets, -5.4 ps
+       of hold on the core outputs at FF (-3.1 ps at SS, -4.6 ps at TT),
+       and -5.0 ps at FF through the change's view. Flat timing of both
+       levels on the delivered SPEF, in the same runs, reads +17.7 and
+       +17.3 ps there
      - the views are not signed off themselves. The view has no common
        clock path to credit at the outputs, and the ECO pads the outputs'
-       hold with the credit of ``trunk_middle`` counted (see `Timing through
-       the views`_)
-     - ``top-views-1.1``
+       hold with the credit of ``trunk_middle`` counted (see `Timing
+       through the views`_)
+     - ``top-views-1.2``, ``top-eco1-views-1.2``
    * - what the top's Liberty cannot time
-     - the resets read 110 to 479 ps loose, and ``scan_in`` has no arc
+     - the resets read 105 to 496 ps loose, and ``scan_in`` has no arc
      - the writer turns the reset bounds into setup checks that count the
        clock latency, and the view is written from the ``func`` constraints
        alone, where paths from ``scan_in`` are false. The chip times these
        as `Timing through the views`_ says
-     - ``top-views-1.1``
+     - ``top-views-1.2``
    * - SRAM figures
      - see `Estimates on the SRAM model`_
      - typical-only abstract model
-     - ``bank-release-1.0``, ``top-release-1.0``
+     - ``bank-release-1.0``, ``top-release-1.2``
    * - DRC coverage
      - DRC ran on 37 of the partition's 182 windows and on 407 of the top's
-       2,035 windows, with 12 and 17 rules not judged. Five draws of the
-       partition covered 74 windows and two of the top 576, with no marker
-       in a judged rule
+       2,035 windows, with 12 and 17 rules not judged and no marker in a
+       judged rule, and on 407 windows of the change's top, with the same
+       17 rules not judged and no marker in a judged rule. Five
+       draws of the partition took in 74 distinct windows. The two draws of
+       the top that took in 576 were made on release 1.0's layout, and the
+       top's layout of release 1.2 was drawn once
      - the sign-off checks a sample of 10 um windows, and counts without
        judging the rules that stock blocks also break, such as the spacing
        of M4 and M5 wires and the via arrays under the supply straps
-     - ``bank-drc-1.0-s0`` to ``s4``, ``top-drc-1.0-s0`` and ``s1``
+     - ``bank-release-1.2``, ``top-release-1.2``,
+       ``top-eco1-release-1.2``, ``bank-drc-1.0-s0`` to ``s4``,
+       ``top-drc-1.0-s0`` and ``s1``
    * - LVS
-     - passed at both levels
+     - passed at both levels and on the change's top
      - LVS traced the GDS's metal and vias to the cells' pins, and no device
        was extracted
-     - ``bank-release-1.1``, ``top-release-1.1``
+     - ``bank-release-1.2``, ``top-release-1.2``, ``top-eco1-release-1.2``
    * - equivalence with the RTL
-     - partition proved; top compared, not proved
-     - equivalence was compared with ``scan_en`` at 0 only. In the top, 20 of
-       31,667 compare points (the hash outputs) rest on 20,000 random cycles,
-       not a proof, and the partition's 12 ``scan_out`` bits were not
-       compared
-     - ``bank-equiv-1.0``, ``bank-release-1.1``, ``top-release-1.1``
-   * - equivalence of the changed top (release 1.2)
-     - sign-off's equiv leaves ``u_hash_stage.hashed_a[4]`` and
-       ``hashed_b[5]`` undecided; the project's register-by-register
-       comparison of the changed netlist with the resynthesized patched RTL
-       proves all 9,804 registers
-     - the sign-off command stops its proof at 50,000 conflicts, and these
-       two XOR trees were grouped differently by synthesis of the patched
-       RTL
-     - ``top-eco1-clean-a``, ``top-eco1-equivalence``
-   * - sign-off slack of the changed top (release 1.2)
-     - +6.92 ps of setup at func SS and +10.65 ps of hold at FF on the
-       lookup inputs, against release 1.1's +7.31 and +11.34 ps
-     - the paths are not changed; the register from which the port budgets
-       count moved with the added flop and the rerouted clock leaf. Flat
-       timing of both levels reads +6.27 and +12.31 ps (release 1.1: +6.27
-       and +12.22 ps)
-     - ``top-eco1-timing``, ``top-eco1-flat``
-   * - views of the changed top (release 1.2)
-     - not timed against flat timing
-     - ``make view-context`` was not run on the changed top's views; its
-       outputs and lookup inputs are release 1.1's paths
-     - none
+     - partition proved. Top and change's top compared, not proved
+     - equivalence was compared with ``scan_en`` at 0 only. In the top, 21
+       of 31,715 compare points (the hash outputs and
+       ``u_engine.u_kick.hash_out[19]``) rest on 64 random runs of 20,000
+       cycles, not a proof, and in the change's top 20 of 31,718 (the hash
+       outputs). The scan outputs of both levels were not compared
+     - ``bank-release-1.2``, ``top-release-1.2``, ``top-eco1-release-1.2``

@@ -1,5 +1,5 @@
 Repair of hit bits, the lookup port at a core reset and the flat timing gate
-==========================================================================
+============================================================================
 
 Release 1.1's top was repaired for three faults in its RTL and two in its
 sign-off. The top was laid out again from the repaired RTL (a new run from
@@ -197,11 +197,162 @@ cells, pins, chains, the clock report).
      - 20 of 20
      - 22 of 22, the repair's list run among them
 
-Not done
---------
+Engineering change 1 on the repaired top
+----------------------------------------
 
-Engineering change 1 does not build on the repaired top. Its script finds
-the CONTROL nets by their cells, and the repaired netlist's read path of
-bit 2 is an AO32 load mux where the script expects an inverter
-(``eco/bypass.tcl``, read data bit 2). The change's sign-off, flat timing and
-hand-off views were not run on the repaired top.
+The change's script (``eco/bypass.tcl``) finds the ``CONTROL`` nets by their
+cells. On the repaired netlist it stopped at the read path of bit 2::
+
+  eco: _076358_ is a AO32x1_ASAP7_75t_R, where a INVx* was expected
+
+Synthesis of the repaired RTL writes ``bridge_response[2]``'s load as an
+AO32, ``(term & load) | (q & hold)``, whose term is a NAND2 of the other
+commands' data and an AO32 ``(read_data_n & ...) | exec_read_n``. No net
+holds the register read's bit 2 alone. The script now takes either form. On
+the new one the read gate is an OA31 on that AO32's output, which also takes
+``exec_read_n`` (low only while a register read loads the response), so the
+other commands' loads keep their data. The changed netlist is equal to the
+resynthesized patched RTL register by register (``make equivalence-eco1``).
+
+The first whole run of the change (``top-eco1-repair-a``, commit
+``3005c62``) was stopped after gatesim and the own flat timing had failed.
+
+* Flat timing read -73.6 ps of setup at func SS from the bypass register
+  through the hit gate into the learn queue
+  (``u_engine.u_learn_queue.key[11][44]``). The register stood by
+  ``merged_learn``, 40 um from the hit gate, and its SDFHx1 also drove the
+  read gate and the next scan input: QN took 189 ps at a 264 ps slew. The
+  same path from ``merged_hit`` meets with +129.6 ps. Placing the register
+  between the two gates alone gave -80.7 ps, since QN still drove the far
+  loads. The gates are now placed first, the register (SDFHx4) and its
+  inverter (INVx3) between them, and the load cell beside them; its inputs
+  arrive a cycle earlier with slack to spare. The new cells then meet with
+  +41.0 ps of setup at SS and +45.1 ps of hold at FF, and the design's worst
+  stays at +4.3 ps.
+* Gatesim failed the change's list run from seed 2 on both netlists, and the
+  RTL fails it at seed 2 too::
+
+    BENCH ERROR tb 5225373: REFUSED after a flood longer than 16 refused reads moved by 6, expected 7
+    BENCH ERROR tb 5273373: INSERTS after a flood longer than 16 refused reads moved by 1, expected 0
+
+  Release 1.1's RTL with the change passes that seed, with other keys. Traced
+  on the repaired RTL, two of the seven learned targets of
+  ``bypass_refusals`` share table B bucket 0x23b. The younger operation's
+  READ is killed at the locks while the older one holds the bucket, which
+  is not a refusal, until the older one is dropped after its sixteenth
+  refusal. The younger one then saw eight refusals before the 240-cycle
+  flood ended, and was inserted. That follows the interface (an operation
+  is dropped after 16 refused reads). The case now draws its targets with
+  buckets that no other target uses; seeds 1 to 5 pass on the RTL.
+
+The edit of the second run places six cells where 38 fillers stood, rewires
+9 cells and touches 17 nets. The router's first pass left 191 violations
+beside the new wires (50 on release 1.1's top), and their repair rerouted
+144 other nets, between x = 240 and 460 um and y = 100 and 220 um, most of
+them around the register and its gates. The frozen exceptions and the
+``nets_rerouted`` goal follow that record (161 nets). The slack goals are
+now the repaired top's sign-off figures.
+
+The whole run ``top-eco1-repair-b`` (commit ``af28fe8``, with ``--record``)
+passed 29 checks and failed only ``goals``::
+
+  fail pending/setup_slack_ns: nothing fails under the pending row himachal_fc_eco1:goals:setup_slack_ns: remove the row
+  fail pending/hold_slack_ns: nothing fails under the pending row himachal_fc_eco1:goals:hold_slack_ns: remove the row
+
+Those rows, the row for equiv (which now proves all 9,820 registers) and
+the row that said the change did not build were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - change on release 1.1 (``top-eco1-clean-a``)
+     - change on the repaired top (``top-eco1-repair-b``)
+   * - setup at func SS
+     - +6.92 ps
+     - +4.30 ps
+   * - hold at FF
+     - +10.65 ps
+     - +8.06 ps
+   * - power, partitions counted
+     - 38.40 mW (partitions not counted)
+     - 194.26 mW
+   * - equiv
+     - two registers undecided
+     - passed
+   * - gate-level runs
+     - 24 of 24
+     - 24 of 24
+   * - nets rerouted (frozen)
+     - 60
+     - 161
+   * - new cells' worst setup at SS and hold at FF, flat
+     - +16.0 ps, +42.1 ps
+     - +41.0 ps, +45.1 ps
+   * - changed scan chain
+     - 98: 310 flops, not inverting
+     - 103: 310 flops, not inverting
+
+The change's own checks on this layout pass: the exceptions against the
+record, the equivalence, the scan record, scan shift through all 128
+chains on both clocks, the reset run, cells, pins, chains, flat timing with
+the new cells' paths and the flat clock balance.
+
+Release 1.2 from a clean checkout
+---------------------------------
+
+Release 1.2 was built by one ``make signoff`` on a clean clone and one
+``make handoff`` after it. The clone was taken at ``af28fe8`` and advanced
+to ``53172e8`` while the top was being signed off, before the change's stage
+began; the commits between them change the pending list, the change's
+recorded figures and the hand-off manifest, which no stage of the partition
+or the top reads. ``make handoff`` and ``make view-context
+view-context-eco1`` ran at ``53172e8``. The whole ``make signoff`` took 2 h 52
+min with 8 threads a step, beside other runs::
+
+  SIGNOFF PASS hfc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS himachal_fc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS himachal_fc_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+  signoff: top 0, its own checks 0, change 1 0, its own checks 0
+
+The partition's, the top's and the changed top's DEFs are byte for byte
+those of the working build (``top-repair-i``, ``top-eco1-repair-b``), and
+every sign-off figure of the partition and the top equals that of
+``bank-repair-b`` and ``top-repair-i2`` (only the simulator's time differs).
+The hand-off (46 files) differs from the working build's only in the time
+stamps of the GDS and SPEF headers, and the timing through the views
+(``top-views-1.2``, ``top-eco1-views-1.2``) equals the working build's
+figure for figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what
+     - result
+   * - ``bank-release-1.2``
+     - partition whole sign-off
+     - SIGNOFF PASS, 29 checks
+   * - ``top-release-1.2``
+     - top whole sign-off
+     - SIGNOFF PASS, 30 checks; +4.29 ps setup at func SS, +7.75 ps hold at
+       FF, 194.26 mW, 1.17% drop
+   * - ``top-flat-1.2``, ``top-checks-1.2``
+     - flat timing, flat clock, own checks
+     - +4.26 ps setup, +7.33 ps hold at FF; balance +1.4 ps at SS, -1.8 ps
+       at FF; all own checks pass
+   * - ``top-eco1-release-1.2``
+     - changed top whole sign-off
+     - SIGNOFF PASS, 31 checks; +4.30 ps setup, +8.06 ps hold at FF
+   * - ``top-eco1-flat-1.2``, ``top-eco1-checks-1.2``
+     - the change's flat timing and own checks
+     - +4.27 ps setup, +7.23 ps hold at FF; new cells +41.0 and +45.1 ps;
+       all own checks pass
+   * - ``top-views-1.2``, ``top-eco1-views-1.2``
+     - the views, timed against flat timing
+     - core outputs -5.37 ps (-5.02 ps with the change) of hold at FF
+       through the Liberty view, +17.70 ps flat (pending row
+       ``top_view_output_margin``)
+
+CI (``bash .ci/run``) passed on a clean clone of ``11ebb4c`` with an empty
+home folder: 11 steps passed, 0 failed, in 20 minutes beside the release run.

@@ -97,7 +97,7 @@ top-eco1-equivalence,himachal_fc_eco1,equivalence of the changed netlist with th
 top-eco1-clean-a,himachal_fc_eco1,whole sign-off of the change in a clean clone of d300b6c that rebuilt release 1.1 and the change from an empty build folder (signoff 1.6d; 27 passed; levels failed without the partition's own run; equiv and slack goals open; frozen cells added 6; removed 0; moved 0; resized 0; nets rerouted 60; power 38.40 mW without the partitions),6.9,,10.6,,0,9676,67205,,,himachal_fc_eco1.rst
 top-record-1.2a,himachal_fc,bench; size; placement; exceptions; slack; power and record --record on the release 1.1 top rebuilt in the clean clone of d300b6c (signoff 1.6d; setup func SS; hold FF; power 38.40 mW without the partitions),7.31,,11.34,,,9675,,,,himachal_fc_eco1.rst
 bank-record-1.2a,hfc_bank,bench; size; placement; exceptions; slack; power and record --record on the partition rebuilt in the clean clone of d300b6c (signoff 1.6d): its 15 figures equal the earlier record,,,,,,,,,,himachal_fc_eco1.rst
-top-views-eco1a,himachal_fc_eco1,make view-context-eco1 on the clean clone of d300b6c: core outputs through the view -15.11 ps setup func SS and -2.56 ps hold FF (flat +26.02 and +8.62); lookup inputs +7.62 and +9.14 ps,,,,,,,,,,,himachal_fc_eco1.rst
+top-views-eco1a,himachal_fc_eco1,make view-context-eco1 on the clean clone of d300b6c: core outputs through the view -15.11 ps setup func SS and -2.56 ps hold FF (flat +26.02 and +8.62); lookup inputs +7.62 and +9.14 ps,,,,,,,,,,himachal_fc_eco1.rst
 bank-repair-a,hfc_bank,whole sign-off of the unchanged partition before the top's RTL repair (SIGNOFF PASS),,,,,,,,,,himachal_fc_repair.rst
 top-rebuild-1.1,himachal_fc,release 1.1's RTL (c2f35f7) rebuilt in the same flow; ECO figures on its own extraction,7.86,,12.99,,,,,,,himachal_fc_repair.rst
 top-repair-a,himachal_fc,bitmap hold in the request ports on every lock; ECO figures (u_bank0/req_op[0]),-22.09,,12.80,,,,52564,,,himachal_fc_repair.rst
@@ -116,3 +116,10 @@ top-repair-i2,himachal_fc,whole sign-off of top-repair-i with --record after ban
 top-eco1-repair-a,himachal_fc_eco1,whole sign-off of the change on top-repair-i (3005c62); stopped after gatesim failed the list run at seed 2 and own flat timing read -73.6 ps through the hit gate,,,,,,,51197,,,himachal_fc_repair.rst
 top-eco1-flat-repair-b,himachal_fc_eco1,flat timing of both levels with the change's register and inverter between the gates (af28fe8; func SS setup; hold at FF),4.27,,7.23,,,,,,,himachal_fc_repair.rst
 top-eco1-repair-b,himachal_fc_eco1,whole sign-off of the change on top-repair-i with --record (af28fe8); SIGNOFF FAIL on goals alone (three stale pending rows),4.30,,8.06,,0,9901.6,51197,,,himachal_fc_repair.rst
+bank-release-1.2,hfc_bank,release 1.2 from a clean clone (af28fe8 to 53172e8): partition whole sign-off (SIGNOFF PASS; 29 checks),45.9,,12.7,,0,3679.1,20067,,,himachal_fc_repair.rst
+top-release-1.2,himachal_fc,release 1.2: top whole sign-off (SIGNOFF PASS; 30 checks),4.29,,7.75,,0,9900.5,51882,,,himachal_fc_repair.rst
+top-flat-1.2,himachal_fc,release 1.2: flat timing of both levels (func SS setup; hold at FF),4.26,,7.33,,,,,,,himachal_fc_repair.rst
+top-eco1-release-1.2,himachal_fc_eco1,release 1.2: the changed top's whole sign-off (SIGNOFF PASS; 31 checks),4.30,,8.06,,0,9901.6,51197,,,himachal_fc_repair.rst
+top-eco1-flat-1.2,himachal_fc_eco1,release 1.2: flat timing of both levels with the change (func SS setup; hold at FF),4.27,,7.23,,,,,,,himachal_fc_repair.rst
+top-views-1.2,himachal_fc,release 1.2: hand-off views timed against flat timing (core outputs hold at FF through the Liberty view),,,-5.37,,,,,,,himachal_fc_repair.rst
+top-eco1-views-1.2,himachal_fc_eco1,release 1.2: the changed top's views timed against flat timing (core outputs hold at FF through the Liberty view),,,-5.02,,,,,,,himachal_fc_repair.rst
