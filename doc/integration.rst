@@ -10,18 +10,19 @@ floorplan, clocking and budgets are derived in the Himachal-FC design plan.
 
 Every figure below names the run that produced it, as in the run table. The
 layouts are those of release 1.2 (commit ``53172e8``), built by one
-``make signoff`` and one ``make handoff`` from a clean checkout. Release 1.2
-delivers the repaired top and the same top with engineering change 1. The
-partition run ``bank-release-1.2`` and the top run ``top-release-1.2`` gave
-SIGNOFF PASS, and so did the change's run ``top-eco1-release-1.2``. Flat
-timing of both levels on the repaired top is run ``top-flat-1.2``, its own checks are run ``top-checks-1.2``, and its views
-and the timing through them are run ``top-views-1.2``. The runs
-``top-eco1-flat-1.2``, ``top-eco1-checks-1.2`` and ``top-eco1-views-1.2``
-are the same for the change's top. The partition is release 1.1's, which is
-release 1.0's, and the top keeps release 1.0's floorplan, outline and pins.
-Figures of those parts that name a release 1.0 or 1.1 run hold for release
-1.2 unchanged. The sign-off's DRC, LVS and equivalence checks cover part of
-each level, as the last section states. What remains open is listed there.
+``make signoff`` and one ``make handoff`` from a clean checkout. Release 1.2 delivers
+the repaired top and the same top with engineering change 1. The partition run
+``bank-release-1.2`` and the top run ``top-release-1.2`` gave SIGNOFF PASS,
+and so did the change's run ``top-eco1-release-1.2``. Flat timing of both
+levels on the repaired top is run ``top-flat-1.2``, its own checks are run
+``top-checks-1.2``, and its views and the timing through them are run
+``top-views-1.2``. The runs ``top-eco1-flat-1.2``, ``top-eco1-checks-1.2`` and
+``top-eco1-views-1.2`` are the same for the change's top. The partition is
+release 1.1's, which is release 1.0's, and the top keeps release 1.0's
+floorplan, outline and pins. Figures of those parts that name a release 1.0 or
+1.1 run hold for release 1.2 unchanged. The sign-off's DRC, LVS and
+equivalence checks cover part of each level, as the last section states. What
+remains open is listed there.
 
 Release 1.2
 -----------
@@ -144,10 +145,11 @@ Views
 ``build/handoff/``, with one folder for each level and one for the change's
 top, and writes ``build/handoff/MANIFEST`` with the size and SHA-256 checksum
 of each of the 46 files. The folder ``himachal_fc_eco1/`` holds the change's
-top under the names of ``himachal_fc/`` below, and its scan table. The pin order and port budgets are also committed under
-``handoff/``, and ``make handoff`` fails if a rebuilt copy differs from the
-committed one. In the table, ``<corner>`` is ``SS``, ``TT`` or ``FF`` and
-``<mode>`` is ``func`` or ``shift``.
+top under the names of ``himachal_fc/`` below, and its scan table. The pin
+order and port budgets are also committed under ``handoff/``, and
+``make handoff`` fails if a rebuilt copy differs from the committed one. In the
+table, ``<corner>`` is ``SS``, ``TT`` or ``FF`` and ``<mode>`` is ``func`` or
+``shift``.
 
 .. list-table:: Hand-off files of release 1.2
    :header-rows: 1
@@ -517,14 +519,14 @@ partition 888.8 - 600 - 25 = 263.8 ps.
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 3 fF,
 at both levels and in both modes.
 
-The top's sign-off times the partitions through their Liberty views, and
-the reference register of its budgets is one of the top's own. In flat
-timing of both levels the reference is the register nearest the mean of
-both levels, which can lie in either. Every reference shares the trunk with
-the port registers down to ``trunk_middle``, and the budgets count on that
-common path alone. Output paths get its credit (27.6 ps at SS, 15.1 ps at
-FF, ``top-flat-1.2``). Input paths get none in either analysis, because the timer does not
-credit the common path of an input delay's reference pin.
+The top's sign-off times the partitions through their Liberty views, and the
+reference register of its budgets is one of the top's own. In flat timing of
+both levels the reference is the register nearest the mean of both levels,
+which can lie in either. Every reference shares the trunk with the port
+registers down to ``trunk_middle``, and the budgets count on that common path
+alone. Output paths get its credit (27.6 ps at SS, 15.1 ps at FF,
+``top-flat-1.2``). Input paths get none in either analysis, because the timer
+does not credit the common path of an input delay's reference pin.
 
 The top's ECO pads each core output until its hold, with the credit of
 ``trunk_middle`` and no more, has 20 ps at SS and 5 ps at FF, and takes
@@ -607,22 +609,22 @@ both modes. The change's top has arrivals of its own for ``clk``.
      - 107.29, 124.38
 
 Timed in this way in a chip-level wrapper, the Liberty view gives the worst
-setup and hold slack of every lookup and ring input group within 2.6 ps of
-the top's netlist with its SPEF, at SS, TT and FF (``top-views-1.2``). It
-reads the outputs up to 49 ps worse than the netlist does, because a
-session that sees the top's registers credits back the clock path that the
-reference register shares with the output's register. A chip's capture
-registers share no clock path inside the top with the top's registers, so
-the view's output figures are the ones that hold at the chip. With these
-budgets the view reads +1.7 ps of setup on the core outputs at func SS and
--5.4 ps of hold on ``result_valid`` at FF (-3.1 ps at SS, -4.6 ps at TT),
-where flat timing of both levels on the delivered SPEF, in the same run,
-reads +33.3 and +17.7 ps. The change's views read +2.1 and -5.0 ps there, against +32.4 and
-+17.3 ps flat (``top-eco1-views-1.2``). The top's ECO pads the outputs' hold
-with the credit of ``trunk_middle`` counted, which the view cannot give. A
-chip that times the top as its Liberty cell must allow for that credit in
-its own budgets, or time the top's netlist with its SPEF and the
-partition's views, which meet.
+setup and hold slack of every lookup and ring input group within 2.6 ps of the
+top's netlist with its SPEF, at SS, TT and FF (``top-views-1.2``). It reads
+the outputs up to 49 ps worse than the netlist does, because a session that
+sees the top's registers credits back the clock path that the reference
+register shares with the output's register. A chip's capture registers share
+no clock path inside the top with the top's registers, so the view's output
+figures are the ones that hold at the chip. With these budgets the view reads
++1.7 ps of setup on the core outputs at func SS and -5.4 ps of hold on
+``result_valid`` at FF (-3.1 ps at SS, -4.6 ps at TT), where flat timing of
+both levels on the delivered SPEF, in the same run, reads +33.3 and +17.7 ps.
+The change's views read +2.1 and -5.0 ps there, against +32.4 and +17.3 ps
+flat (``top-eco1-views-1.2``). The top's ECO pads the outputs' hold with the
+credit of ``trunk_middle`` counted, which the view cannot give. A chip that
+times the top as its Liberty cell must allow for that credit in its own
+budgets, or time the top's netlist with its SPEF and the partition's views,
+which meet.
 
 Two parts of the top cannot be timed through its Liberty view:
 
